@@ -41,16 +41,16 @@ ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
 
 ci-flow: place
-	$(MAKE) check
+	$(MAKE) check derate derate-fault
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(JOBS)
 
 ci: model-test xcheck ci-signoff ci-flow
-	@echo "make ci: model tests, X-check, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan and scan check, early sign-off"
+	@echo "make ci: model tests, X-check, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan and SDC derate checks, early sign-off"
 	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
-signoff: finish views clock-report scan-sim
-	signoff run $(CONFIG) -j $(JOBS)
+signoff: finish views clock-report check derate xcheck scan-sim
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full
 
 handoff: finish views
 

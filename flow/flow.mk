@@ -5,7 +5,7 @@ export BUILD KIT RTL
 
 OPENROAD = openroad -no_init -exit
 
-.PHONY: kit synth floorplan pdn place image check check-faults early
+.PHONY: kit synth floorplan pdn place image check check-faults derate derate-fault early
 
 kit: $(KIT)/stamp
 synth: $(BUILD)/synth.v
@@ -46,6 +46,20 @@ check: $(BUILD)/place.odb
 
 check-faults: $(BUILD)/place.odb
 	$(OPENROAD) flow/check_floorplan_faults.tcl
+
+# The aging derate that each mode's SDC applies, read back from OpenSTA;
+# the fault case is the functional SDC without its derate call.
+derate: $(BUILD)/place.odb flow/derate_check.tcl constraints/func.sdc constraints/shift.sdc grade3/grade3.tcl
+	DERATE_SDC=constraints/func.sdc $(OPENROAD) flow/derate_check.tcl > $(BUILD)/derate_func.log 2>&1 || (cat $(BUILD)/derate_func.log; exit 1)
+	grep -h '^derate check' $(BUILD)/derate_func.log
+	DERATE_SDC=constraints/shift.sdc $(OPENROAD) flow/derate_check.tcl > $(BUILD)/derate_shift.log 2>&1 || (cat $(BUILD)/derate_shift.log; exit 1)
+	grep -h '^derate check' $(BUILD)/derate_shift.log
+
+derate-fault: $(BUILD)/place.odb flow/derate_check.tcl
+	mkdir -p $(BUILD)/faults
+	sed '/grade3::derate/d' constraints/func.sdc > $(BUILD)/faults/func_no_derate.sdc
+	! DERATE_SDC=$(BUILD)/faults/func_no_derate.sdc $(OPENROAD) flow/derate_check.tcl > $(BUILD)/derate_fault.log 2>&1
+	grep -h '^derate check' $(BUILD)/derate_fault.log
 
 CONFIG ?= signoff/riverain_dfe.toml
 
