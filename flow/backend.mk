@@ -22,11 +22,17 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	grep -h 'worst slack\|tns\|violations' $(BUILD)/route.log | tail -6
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl
+# Extraction and its timing report run in a session of their own for each
+# routed stage.
+$(BUILD)/%_slow.spef: $(BUILD)/%.odb flow/extract.tcl
+	STAGE=$* $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*.log 2>&1 || (tail -20 $(BUILD)/extract_$*.log; exit 1)
+	grep -h -A3 '^$*:' $(BUILD)/extract_$*.log
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route_slow.spef flow/eco.tcl
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 	grep -h '^eco:\|worst slack\|tns' $(BUILD)/eco.log
 
-$(BUILD)/final.gds: $(BUILD)/eco.odb flow/finish.tcl flow/stream.py
+$(BUILD)/final.gds: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef flow/finish.tcl flow/stream.py
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || (tail -20 $(BUILD)/finish.log; exit 1)
 	grep -h '^stream:' $(BUILD)/finish.log
 

@@ -14,19 +14,9 @@ set_dont_use {*__probe* *__lpflow* *__clkbuf* *__clkinv* *__clkdly* *__dlymetal*
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # PARASITICS
-# Each corner reads its own extraction, with the kit's maximum rules at
-# the slow corner and the minimum ones at the fast corner.
-proc extract_corners {} {
-    global build
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-    foreach {corner extreme} {slow max fast min} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules.$extreme.calibre
-        write_spef $build/eco_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/eco_$corner.spef
-    }
+# The routed database's extraction comes from a session of its own.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route_$corner.spef
 }
 
 proc report_state {label file} {
@@ -37,7 +27,6 @@ proc report_state {label file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
 }
 
-extract_corners
 report_state before $build/eco_electrical_before.txt
 
 # REPAIR
@@ -92,11 +81,5 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $build/eco_antenna
 }
 global_connect
 
-extract_corners
-report_state after $build/eco_electrical.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $build/eco_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $build/eco_hold_paths.txt
 puts [format "time: eco done at %d s" [expr {[clock seconds] - $start}]]
 write_db $build/eco.odb
