@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG = signoff/riverain_dfe.toml
 JOBS ?= 8
 
-.PHONY: all model model-test units bench bench-faults xcheck scan-sim ci ci-signoff ci-flow signoff handoff clean
+.PHONY: all model model-test units bench bench-faults xcheck scan-sim scan-procedures ci ci-signoff ci-flow signoff handoff clean
 
 all: handoff
 
@@ -36,20 +36,24 @@ xcheck:
 scan-sim:
 	bash tests/scan/run.sh
 
+# The chain lengths of the procedure file are compared with the placed chains.
+scan-procedures: $(BUILD)/place.odb
+	bash tests/scan/procedures.sh
+
 # CONTINUOUS INTEGRATION
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
 
 ci-flow: place
-	$(MAKE) check derate derate-fault
+	$(MAKE) check derate derate-fault scan-procedures
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(JOBS)
 
 ci: model-test xcheck ci-signoff ci-flow
-	@echo "make ci: model tests, X-check, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan and SDC derate checks, early sign-off"
+	@echo "make ci: model tests, X-check, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
 	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
-signoff: finish views clock-report check derate xcheck scan-sim
+signoff: finish views clock-report check derate xcheck scan-sim scan-procedures
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full
 
 handoff: finish views

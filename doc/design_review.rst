@@ -74,8 +74,8 @@ Serious findings
    * - S3
      - In a scan capture cycle both clocks pulse from one tester source, so a configuration bit crossing from ``hclk`` to ``clk_dsp`` can be captured new where the pattern expects it old, and neither mode times it.
      - serious
-     - Only one clock port pulses in each capture cycle. The integration notes give the rule for pattern generation.
-     - no directed check yet: listed as open in the sign-off pending list
+     - Only one clock port pulses in each capture cycle. The integration notes give the rule, and the shipped STIL procedure file has one capture procedure for each clock port.
+     - ``tests/scan/procedures.sh`` (the procedure file against the top's ports and the placed chains, with 21 bad cases); patterns that an integrator generates are not checked
    * - S4
      - A ``BURST_SAMPLES`` write below the count already stored left a burst without an end.
      - serious

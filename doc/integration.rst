@@ -39,3 +39,5 @@ Scan
 Full scan in 8 chains is inserted after global placement. Chains change clock domain only through a lockup latch, and no chain ends on a synchronizer's first stage.
 
 Shift runs both clocks from one 25 MHz tester source, timed together at 40 ns. In a capture cycle only one of ``clk_dsp`` and ``hclk`` may pulse. The crossings between the two domains are not timed against each other, so a capture cycle that pulses both can capture a crossing register's new value where the pattern expects the old one. Pattern generation must capture each domain in its own cycle.
+
+We deliver the scan procedures for pattern generation as a STIL procedure file, ``dft/riverain_dfe.spf``. Its capture procedures ``capture_clk_dsp`` and ``capture_hclk`` each pulse one clock port and hold the other at 0, and ``tests/scan/procedures.sh`` checks this, along with the ports, the shift procedure and the 40 ns tester cycle. Patterns must be generated with these capture procedures only.

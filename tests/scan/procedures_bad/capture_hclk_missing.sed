@@ -1,0 +1,2 @@
+# expect: no capture procedure pulses hclk alone
+/"capture_hclk" {/,/^  }/d
