@@ -53,8 +53,9 @@ ci: model-test xcheck ci-signoff ci-flow
 	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: finish views clock-report check derate xcheck scan-sim scan-procedures
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(if $(RECORD),--record)
 
 handoff: finish views
 
