@@ -24,7 +24,7 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl
 
 # Extraction and its timing report run in a session of their own for each
 # routed stage.
-$(BUILD)/%_slow.spef: $(BUILD)/%.odb flow/extract.tcl
+$(BUILD)/%_slow.spef: $(BUILD)/%.odb flow/extract.tcl flow/names.tcl
 	STAGE=$* $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*.log 2>&1 || (tail -20 $(BUILD)/extract_$*.log; exit 1)
 	grep -h -A3 '^$*:' $(BUILD)/extract_$*.log
 

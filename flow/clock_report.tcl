@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/names.tcl
 
 # CLOCK_DB names the database and CLOCK_CORNER the corner, slow or fast.
 # One corner is loaded in each session, so that no figure mixes corners.
@@ -10,6 +11,7 @@ set access_length 5.0           ;# longest trunk segment below met3, for pin acc
 set allowed {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_2 clkinv_4 clkinv_8 clkinv_16 sdlclkp_4}
 
 read_db $database
+rename_clashing_nets
 set block [ord::get_db_block]
 set library [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
 read_liberty $cell_libs/sky130_fd_sc_hd__$library.lib
@@ -35,6 +37,10 @@ if {$routed} {
     set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {slow max fast min} $corner].calibre
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
+    # Timing takes the parasitics only from a SPEF read back.
+    set spef $build/clock_report_$corner.spef
+    write_spef $spef
+    read_spef $spef
     puts "parasitics: extracted with [file tail $rules]"
 } else {
     set_wire_rc -clock -h_resistance 1.567e-4 -h_capacitance 2.14962e-4 -v_resistance 1.567e-4 -v_capacitance 1.48128e-4
@@ -112,13 +118,20 @@ foreach port {clk_dsp hclk} {
             }
             continue
         }
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
-            if {$layer in $trunk_layers} continue
-            set length [microns [expr {max([$shape getDX], [$shape getDY])}]]
-            if {$length > $access_length} {
-                lappend failures [format "%s: trunk net %s runs %.1f um on %s" $port [$net getName] $length [$layer getName]]
+        set paths [odb::new_dbWirePathItr]
+        set path [odb::new_dbWirePath]
+        set path_shape [odb::new_dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} continue
+                set layer [$shape getTechLayer]
+                if {$layer in $trunk_layers} continue
+                set length [microns [expr {max([$shape getDX], [$shape getDY])}]]
+                if {$length > $access_length} {
+                    lappend failures [format "%s: trunk net %s runs %.1f um on %s" $port [$net getName] $length [$layer getName]]
+                }
             }
         }
     }

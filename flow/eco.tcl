@@ -1,6 +1,8 @@
 source flow/setup.tcl
+source flow/names.tcl
 
 read_db $build/route.odb
+rename_clashing_nets
 read_corners
 read_wire_rc
 set block [ord::get_db_block]

@@ -1,10 +1,12 @@
 source flow/setup.tcl
+source flow/names.tcl
 
 # STAGE names the routed database (route, eco or final). Extraction runs
 # in a session of its own and writes nothing back, since extract_parasitics
 # drops the router's patch shapes from the database it works on.
 set stage $::env(STAGE)
 read_db $build/$stage.odb
+rename_clashing_nets
 read_corners
 source $platform/setRC.tcl
 

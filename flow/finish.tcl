@@ -1,6 +1,8 @@
 source flow/setup.tcl
+source flow/names.tcl
 
 read_db $build/eco.odb
+rename_clashing_nets
 set block [ord::get_db_block]
 
 # FILL

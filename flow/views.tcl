@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/names.tcl
 
 # VIEW is lef, a corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) or a
 # mode (func, shift). Each runs in a session of its own, since a timing
@@ -7,6 +8,7 @@ set view $::env(VIEW)
 set views $build/views
 file mkdir $views
 read_db $build/final.odb
+rename_clashing_nets
 set block [ord::get_db_block]
 
 proc read_srams {} {

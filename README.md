@@ -42,13 +42,14 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check and `signoff run --early` on the placed database |
+| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check, the SDC derate check with its fault case, the scan procedure check and `signoff run --early` on the placed database |
 | `make bench` | the ten top-level bench runs; `make bench-faults` the planted bench faults |
 | `make units` | every unit bench against the model |
 | `make model` | regenerates the numeric package and the test vectors from the model |
 | `make synth floorplan pdn place` | the flow stages, each saving a database under `build/riverain_dfe/` |
 | `make cts route eco finish views` | the back-end stages (written, not closed) |
-| `make signoff` | the whole flow, the project's own checks and the full sign-off run |
+| `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
+| `make check derate scan-procedures` | the floorplan and scan check, the SDC derate check and the scan procedure check on the placed database |
 
 `build/` is where every result goes. It may be a link to a cache folder, and `make` rebuilds everything in it from committed files.
 
