@@ -54,8 +54,17 @@ ci: model-test xcheck ci-signoff ci-flow
 
 # SIGN-OFF
 # RECORD=1 writes the run's figures to runs/signoff.csv.
-signoff: finish views clock-report check derate xcheck scan-sim scan-procedures
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(if $(RECORD),--record)
+# Every own check runs even when an earlier one fails, and so does the
+# sign-off run; the target fails if any of them failed.
+OWN_CHECKS = clock-report check derate xcheck scan-sim scan-procedures
+signoff: finish views
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then echo "own check $$check: pass"; \
+	  else echo "own check $$check: FAIL (see $(BUILD)/own_$$check.log)"; tail -5 $(BUILD)/own_$$check.log; status=1; fi; \
+	done; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(if $(RECORD),--record) || status=1; \
+	exit $$status
 
 handoff: finish views
 

@@ -5,7 +5,7 @@ export BUILD KIT RTL
 
 OPENROAD = openroad -no_init -exit
 
-.PHONY: kit synth floorplan pdn place image check check-faults derate derate-fault early
+.PHONY: kit synth floorplan pdn place image final-image check check-faults derate derate-fault early
 
 kit: $(KIT)/stamp
 synth: $(BUILD)/synth.v
@@ -40,6 +40,10 @@ image: $(BUILD)/place.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/image.py
 	klayout -b -r flow/image.py -rd def=$(BUILD)/place.def -rd png=$@ -rd lefs="$(LEFS)" -rd width=1600
+
+final-image: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.gds flow/image.py
+	klayout -b -r flow/image.py -rd def=$(BUILD)/final.def -rd png=$@ -rd lefs="$(LEFS)" -rd width=1600 -rd wires=1
 
 check: $(BUILD)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl

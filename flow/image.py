@@ -3,7 +3,7 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-# klayout -b -r flow/image.py -rd def=IN.def -rd png=OUT.png -rd lefs="A.lef B.lef" [-rd width=1600]
+# klayout -b -r flow/image.py -rd def=IN.def -rd png=OUT.png -rd lefs="A.lef B.lef" [-rd width=1600] [-rd wires=1]
 # LEF paths are made absolute, since the reader takes them from the DEF's folder.
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
@@ -18,8 +18,11 @@ index = view.load_layout(globals()["def"], options, True)
 view.max_hier()
 view.zoom_fit()
 
-# Cell outlines, placement blockages, the met4 and met5 grid and the pins.
+# Cell outlines, placement blockages, the met4 and met5 grid and the pins;
+# with wires=1 the signal routing on met1 to met3 too.
 shown = ("OUTLINE", "PLACEMENT_BLK", "met4 ", "met5 ", "met2.PIN", "met3.PIN", "met5.PIN")
+if globals().get("wires") == "1":
+    shown += ("met1 ", "met2 ", "met3 ")
 node = view.begin_layers()
 while not node.at_end():
     props = node.current()
