@@ -87,3 +87,30 @@ reason = "lockup latches carry the scan chains from one clock domain to the othe
 # POWER
 [power]
 mode = "func"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_hwdata"]
+reason = "the registers take word transfers only, so the transfer size and the sequential flag are not read, and write data above each register's width is not stored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.config_needed", "u_cdc_config.u_handshake.acknowledge", "u_cdc_config.u_handshake.request", "u_cdc_reset.dsp_acknowledge", "u_cdc_reset.dsp_flag", "u_cdc_reset.hclk_acknowledge", "u_cdc_reset.hclk_flag", "u_cdc_status.u_handshake.acknowledge", "u_cdc_status.u_handshake.request", "u_cdc_window.u_handshake.acknowledge", "u_cdc_window.u_handshake.request"]
+reason = "four-phase request and acknowledge, reset flags and the configuration request, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+modes = ["func"]
+reason = "asserted at any time, released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.u_handshake.destination_data", "u_cdc_status.u_handshake.destination_data", "u_cdc_window.u_handshake.destination_data"]
+reason = "forward data is held from the request until the acknowledge, and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_window.u_handshake.source_reply_data"]
+reason = "reply data is held from the acknowledge until the next request, and read only once the synchronized acknowledge is seen"
