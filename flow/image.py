@@ -18,11 +18,12 @@ index = view.load_layout(globals()["def"], options, True)
 view.max_hier()
 view.zoom_fit()
 
-# Cell outlines, placement blockages, the met4 and met5 grid and the pins;
-# with wires=1 the signal routing on met1 to met3 too.
+# Cell outlines, placement blockages, the met4 and met5 grid and the pins.
+# With wires=1, the routed layout: met2 to met5 without the cell outlines,
+# since fill covers every row and met1 hides everything under its rails.
 shown = ("OUTLINE", "PLACEMENT_BLK", "met4 ", "met5 ", "met2.PIN", "met3.PIN", "met5.PIN")
 if globals().get("wires") == "1":
-    shown += ("met1 ", "met2 ", "met3 ")
+    shown = ("met2 ", "met3 ", "met4 ", "met5 ", "met2.PIN", "met3.PIN", "met5.PIN")
 node = view.begin_layers()
 while not node.at_end():
     props = node.current()
