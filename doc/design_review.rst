@@ -50,12 +50,12 @@ Serious findings
      - Clock insertion came out at 4.2 to 4.8 ns with aging, over the 4.0 ns limit, through a 4.9 mm path with seven trunk stages.
      - serious
      - A budgeted trunk of at most four levels, clock gates as leaf drivers, TAPS and LLR moved into the band and the north-east corner kept free of registers.
-     - clock report on runs cts-1 to cts-3: 3.689 ns at ss on cts-3 with placement wires, within the limit, above the 3.5 ns target; routed tree not measured yet
+     - clock report on runs cts-1 to cts-3 and signoff-1: 3.754 ns at ss on the routed tree of signoff-1, within the limit, above the 3.5 ns target; 3.432 ns after its ECO
    * - R8
      - Skew with derates broke 0.6 ns between registers that split at the tree's centre.
      - serious
      - Skew is measured as the spread of derated arrivals at one corner, the built skew target is 0.25 ns, and units that exchange data hang under one first-level branch.
-     - clock report on runs cts-1 to cts-3: skew 0.285 ns at ss and 0.159 ns at ff on cts-3, within the limit, above the 0.25 ns target; routed timing not run yet
+     - clock report on runs cts-1 to cts-3 and signoff-1: skew 0.443 ns at ss and 0.192 ns at ff on the routed tree of signoff-1, within the limit; 0.781 ns at ss after its ECO, over the limit and open
    * - R9
      - The north row with four macros needed 2,631 um, more than the core at one lane.
      - serious

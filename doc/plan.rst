@@ -357,7 +357,7 @@ total                               3.1-3.2
 
 The limit is 4.0 ns and our target 3.5 ns. The tree as built has one clkbuf_16 at the port, four first-level clkinv_16 placed 20% along their runs, a second inverter level 65% of the way to the groups, clkbuf_16 group buffers and the unit clock gates, and clkbuf_16 taps of at most 40 registers within 200 um. The SRAM clock pins hang on the taps beside the flops. Groups are balanced first, and taps get clkbuf_2 stages only where they would otherwise be more than 0.08 ns early. The trunk nets, from the root to the last buffer level, carry a double-width and double-spacing rule on met3 and met4.
 
-On placement wires this gives 3.689 ns of insertion at ss with the aging derate and 0.285 ns of skew (0.159 ns at ff), within the limits but above our targets. The latest sinks sit behind the solver and feedback clock gates, one stage deeper than a free group, which is 0.2 ns more than the budget above (see the clock tree record in ``runs/``).
+On placement wires this gives 3.689 ns of insertion at ss with the aging derate and 0.285 ns of skew (0.159 ns at ff), within the limits but above our targets. The latest sinks sit behind the solver and feedback clock gates, one stage deeper than a free group, which is 0.2 ns more than the budget above (see the clock tree record in ``runs/``). Routed and extracted (run signoff-1), the tree gives 3.754 ns of insertion and 0.443 ns of skew at ss and 0.192 ns at ff. Trunk nets that drive a clock gate or an SRAM directly are routed partly on met1 and met2, since the router gives the clock layers only to clock nets without a register pin, and the record Routing, ECO and the first sign-off in runs says how we will change that.
 
 Power grid
 ----------

@@ -139,3 +139,15 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - –
      - Clock tree, three attempts
+   * - signoff-1
+     - 84315ff RTL; flow of 30bdc36 through routing, of 8d06cbb after it (``make signoff`` in a clean clone)
+     - ECO, GDS, views, sign-off
+     - 1
+     - 57,813
+     - 360,419
+     - +0.021 (after the ECO; -0.113 routed)
+     - 0
+     - -0.171 (ff)
+     - 0
+     - see the record
+     - Routing, ECO and the first sign-off
