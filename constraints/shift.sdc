@@ -13,6 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 set_case_analysis 1 [get_ports scan_en]   ;# scan flops take SCD and clock gates stay open
 set_case_analysis 1 [get_ports test_mode] ;# the reset synchronizer is bypassed
+set_case_analysis 1 [get_ports rst_dsp_n] ;# the test procedures hold both resets inactive while shifting
+set_case_analysis 1 [get_ports hresetn]   ;# the test procedures hold both resets inactive while shifting
 
 # DRIVERS AND LOADS
 set driven_inputs [get_ports {clk_dsp hclk rst_dsp_n hresetn scan_in[*] smp_data[*] smp_first smp_valid sb_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]}]

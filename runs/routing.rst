@@ -67,7 +67,7 @@ shift    ss hold    -0.565      ``rst_dsp_n`` to the reset synchronizer (removal
 shift    ff hold    -0.225      ``rst_dsp_n`` to the reset synchronizer (removal)
 =======  =========  ==========  ====================================================================
 
-hclk has +2.589 ns of setup at ss and +0.125 ns of hold at ff. In shift the reset ports carry the tester's window like every other input, although the test procedures hold both resets high while shifting. Functional outputs such as ``ahb_irq`` switch from the hclk tree, earlier than the mean arrival of the one tester clock, and miss output hold by up to 0.074 ns at ff.
+hclk has +2.589 ns of setup at ss and +0.125 ns of hold at ff. In shift the reset ports carried the tester's window like every other input, although the test procedures hold both resets high while shifting. The shift SDC now holds them by case analysis, and ``signoff run --only slack,sdc,constrained,exceptions,electrical`` on the same database showed no removal miss, with the other three checks passing. Functional outputs such as ``ahb_irq`` switch from the hclk tree, earlier than the mean arrival of the one tester clock, and miss output hold by up to 0.074 ns at ff.
 
 ============================  =======================================================================================
 check                         result on signoff-1
@@ -109,7 +109,7 @@ The sign-off pending list as committed with this record:
    riverain_dfe:routing       signoff-1: after the ECO, 50 clock group nets are open at a tap input on li1 and 145 minimum-area markers sit on met3 and met4 clock trunk wires; the routed database before the ECO passes this check
    riverain_dfe:lvs           signoff-1: the 50 open clock group nets of the routing check, and nothing else
    riverain_dfe:electrical    signoff-1: 392 pins over the 1.0 ns data slew at ss (worst u_buf_a1/u_macro/addr1[7] 1.44 ns, antenna diodes on long nets 1.18 ns) and SRAM outputs over their 27.56 fF load (u_taps/u_macro/dout0[19] 37.4 fF at ss)
-   riverain_dfe:slack         signoff-1: setup met in both modes at every corner (clk_dsp +0.020 ns at ss); hold missed at every corner, worst -0.196 ns at tt on the scan path u_llr/port0_data[5] to u_solver/taps_port1_request[3], after the ECO moved clock trunk wires; in shift, removal of rst_dsp_n at the reset synchronizer (-0.565 ns at ss) and output hold of ahb_irq (-0.074 ns at ff)
+   riverain_dfe:slack         signoff-1: setup met in both modes at every corner (clk_dsp +0.020 ns at ss); hold missed at every corner, worst -0.196 ns at tt on the scan path u_llr/port0_data[5] to u_solver/taps_port1_request[3], after the ECO moved clock trunk wires; in shift, output hold of ahb_irq and the other functional outputs (-0.074 ns at ff). The shift removal miss at the reset synchronizer (-0.565 ns) is gone with the resets held by case analysis, checked with --only on the same database
    riverain_dfe:clocks        signoff-1: clock pin slew at tt 212.8 ps against 150 ps at 673 of 5,107 pins (worst u_solver/u_seq/column[3]); taps of up to 40 registers are too large
    riverain_dfe:drc           signoff-1: the kit deck was still running on the final GDS when this list was written
    clock_skew                 signoff-1 after the ECO: 0.781 ns at ss, over the 0.6 ns limit (0.443 ns before the ECO), 0.372 ns at ff
@@ -127,5 +127,5 @@ Next steps
 - Repair hold after the ECO's detailed route, and take the slew misses on diode-loaded nets with a buffer ahead of the diodes.
 - Route the open clock group nets again and check the ECO's result with the router's checker before it is written.
 - Taps of at most about 24 registers, for the 150 ps clock pin slew at tt.
-- In shift, hold the reset ports by case analysis, since the test procedures keep them high, and look again at the output hold of the functional outputs.
+- Look again at the output hold of the functional outputs in shift.
 - Drive ``clk_dsp_second_8``, whose net carries 0.47 pF and 29 loads, with a second inverter or split it, for the 0.609 ns clock slew.

@@ -43,7 +43,7 @@ Figures come from run signoff-1 (RTL of 84315ff, flow of 8d06cbb) unless the run
 
 Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script, the flow from synthesis to GDS and hand-off views, and these sign-off checks on signoff-1: design, size, structure and crossings (with the configuration of commit 4ddeb29, run on their own on the signoff-1 netlist), bench, coverage, mutants, gatesim, equivalence, rtl (with `hresetn` described as an asynchronous reset, commit 26ca4c4, run on its own), placement, macros, grid, antennas, power, IR, corners, SDC, constrained, exceptions. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain and the scan procedure check.
 
-Open, each with its figure in `signoff/pending`: hold, the clock tree after the ECO (skew, trunk layers, net and pin slew), the 50 open clock nets and their partial parasitics, data slew and SRAM output load, the shift mode's reset removal and output hold, and DRC. The record in `runs/` gives the causes and next steps.
+Open, each with its figure in `signoff/pending`: hold, the clock tree after the ECO (skew, trunk layers, net and pin slew), the 50 open clock nets and their partial parasitics, data slew and SRAM output load, the shift mode's output hold on functional outputs, and DRC. The record in `runs/` gives the causes and next steps.
 
 ## Running it
 
