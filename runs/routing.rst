@@ -50,7 +50,7 @@ The plan puts the trunk on met3 and met4, and routing is told so with ``set_rout
 Sign-off run
 ============
 
-``signoff run`` read the final database, GDS and netlist of signoff-1 with ``-j 8``. The routing check on the routed database before the ECO, run on its own, found no open and no rule marker, so the opens below come from the ECO's reroute.
+``signoff run`` read the final database, GDS and netlist of signoff-1 with ``-j 8`` and took 55 minutes, 51 of them in DRC. It ended SIGNOFF FAIL, since most of its pending rows predated the layout and had to go. It wrote the run's figures to ``runs/signoff.csv`` (hold_slack_ns there is the shift removal miss that the next commit's SDC takes away). The routing check on the routed database before the ECO, run on its own, found no open and no rule marker, so the opens below come from the ECO's reroute.
 
 Worst paths by mode and corner (group clk_dsp, or scan_clk in shift):
 
@@ -93,7 +93,7 @@ clocks                        clock pin slew 212.8 ps at tt against 150 ps, at 6
 electrical                    392 pins over the data slew at ss, up to 5 SRAM outputs over their load
 sdc, constrained, exceptions  pass
 lvs                           the 50 opens, nothing else
-drc                           not finished: the kit deck was still on its met1 rules after 80 minutes, at the time of this record
+drc                           77 m3.6 and 68 m4.4a minimum-area markers, at the routing check's markers; nothing else (density not checked)
 ============================  =======================================================================================
 
 The project's own checks in the same ``make signoff``: the clock report failed (skew, clock net slew and trunk layers above); the floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation through all eight chains and the scan procedure check passed.
@@ -111,13 +111,12 @@ The sign-off pending list as committed with this record:
    riverain_dfe:electrical    signoff-1: 392 pins over the 1.0 ns data slew at ss (worst u_buf_a1/u_macro/addr1[7] 1.44 ns, antenna diodes on long nets 1.18 ns) and SRAM outputs over their 27.56 fF load (u_taps/u_macro/dout0[19] 37.4 fF at ss)
    riverain_dfe:slack         signoff-1: setup met in both modes at every corner (clk_dsp +0.020 ns at ss); hold missed at every corner, worst -0.196 ns at tt on the scan path u_llr/port0_data[5] to u_solver/taps_port1_request[3], after the ECO moved clock trunk wires; in shift, output hold of ahb_irq and the other functional outputs (-0.074 ns at ff). The shift removal miss at the reset synchronizer (-0.565 ns) is gone with the resets held by case analysis, checked with --only on the same database
    riverain_dfe:clocks        signoff-1: clock pin slew at tt 212.8 ps against 150 ps at 673 of 5,107 pins (worst u_solver/u_seq/column[3]); taps of up to 40 registers are too large
-   riverain_dfe:drc           signoff-1: the kit deck was still running on the final GDS when this list was written
+   riverain_dfe:drc           signoff-1: 77 m3.6 and 68 m4.4a minimum-area markers, at the clock trunk wires that the routing check marks after the ECO; no other rule fails (the command does not check density)
    clock_skew                 signoff-1 after the ECO: 0.781 ns at ss, over the 0.6 ns limit (0.443 ns before the ECO), 0.372 ns at ff
    clock_insertion_target     signoff-1 after the ECO: 3.432 ns at ss with aging, within the 4.0 ns limit and the 3.5 ns target; 3.754 ns before the ECO, above the target
    clock_skew_target          signoff-1: 0.443 ns at ss before the ECO and 0.781 ns after it, above the plan's 0.25 ns target
    clock_trunk_layers         signoff-1: 597 trunk segments run more than 5 um below met3 after the ECO (133 before it, the longest 210 um on met2); the global router gives the clock layers only to clock nets with no register or gate clock pin
    clock_net_slew             signoff-1 after the ECO: 0.542 ns at u_gate_solver/u_cell/CLK and 0.539 ns at clk_dsp_delay_472/A, over the 0.5 ns clock slew limit (0.609 ns at clk_dsp_delay_459/A before the ECO)
-   riverain_dfe:record        runs/signoff.csv is written when a whole run ends; signoff-1 was still in its DRC check when this list was written
 
 Next steps
 ==========

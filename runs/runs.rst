@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with the grade derates (cells x1.134, SRAMs x1.188, nets x1.05) and 0.4 ns setup uncertainty. Placement figures use ideal clocks and placement-estimated wires. Cell counts are synthesized standard cells without the seven SRAMs. SRAM timing rests on the kit's typical-only Liberty and is an estimate. A dash means the run did not reach the stage.
+Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with the grade derates (cells x1.134, SRAMs x1.188, nets x1.05) and 0.4 ns setup uncertainty. Placement figures use ideal clocks and placement-estimated wires. Cell counts are synthesized standard cells without the seven SRAMs. SRAM timing rests on the kit's typical-only Liberty and is an estimate. A dash means the run did not reach the stage. ``signoff.csv`` holds the figures of the last whole sign-off run and is written by ``make signoff RECORD=1`` (``signoff run --record``).
 
 .. list-table::
    :header-rows: 1

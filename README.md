@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Status: not signed off.** One `make signoff` has run from a clean checkout to GDS, hand-off views and the full sign-off run in both modes at every corner (run signoff-1). Setup is met in both modes at ss, tt and ff, and LVS finds nothing but the open clock nets below. The kit's DRC deck had not finished on the final GDS when this page was written. Hold, the routed clock tree, 50 clock nets left open by the ECO's reroute, data slew and clock-pin slew are still missed. Each miss stands in `signoff/pending` with its figure, and the record "Routing, ECO and the first sign-off" in `runs/` gives the causes and the next steps.
+**Status: not signed off.** One `make signoff` has run from a clean checkout to GDS, hand-off views and the full sign-off run in both modes at every corner (run signoff-1). Setup is met in both modes at ss, tt and ff. LVS finds nothing but the open clock nets below, and DRC nothing but 145 minimum-area markers on the same clock wires. Hold, the routed clock tree, 50 clock nets left open by the ECO's reroute, data slew and clock-pin slew are still missed. Each miss stands in `signoff/pending` with its figure, and the record "Routing, ECO and the first sign-off" in `runs/` gives the causes and the next steps.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -30,7 +30,7 @@ Figures come from run signoff-1 (RTL of 84315ff, flow of 8d06cbb) unless the run
 | detailed route, opens and rules | clean | router 0 violations; after the ECO 50 opens on clock group nets and 145 met3/met4 minimum-area markers | signoff-1 |
 | antennas | clean | clean | signoff-1 |
 | static IR drop per rail | 2% | 0.23% at 72.2 mW | signoff-1 |
-| DRC | clean | not finished: the deck was still on its met1 rules after 80 minutes | signoff-1 |
+| DRC | clean | 77 m3.6 and 68 m4.4a minimum-area markers on clock trunk wires after the ECO, nothing else (density not checked by the command) | signoff-1 |
 | LVS | clean | 50 opens (the routing opens), nothing else | signoff-1 |
 | starting utilization | 45% | 45.06% | place-3 |
 | aspect ratio | 1.4 | 2600.84 x 1857.76 um core (1.40) | place-3 |
