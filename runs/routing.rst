@@ -96,6 +96,8 @@ lvs                           the 50 opens, nothing else
 drc                           77 m3.6 and 68 m4.4a minimum-area markers, at the routing check's markers; nothing else (density not checked)
 ============================  =======================================================================================
 
+A recheck at commit 187a878, ``signoff run --only`` with every check but drc and record on the same database, passed 21 checks and left open only routing, lvs, parasitics, slack, clocks and electrical, each under its pending row.
+
 The project's own checks in the same ``make signoff``: the clock report failed (skew, clock net slew and trunk layers above); the floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation through all eight chains and the scan procedure check passed.
 
 Pending list

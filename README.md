@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Status: not signed off.** One `make signoff` has run from a clean checkout to GDS, hand-off views and the full sign-off run in both modes at every corner (run signoff-1). Setup is met in both modes at ss, tt and ff. LVS finds nothing but the open clock nets below, and DRC nothing but 145 minimum-area markers on the same clock wires. Hold, the routed clock tree, 50 clock nets left open by the ECO's reroute, data slew and clock-pin slew are still missed. Each miss stands in `signoff/pending` with its figure, and the record "Routing, ECO and the first sign-off" in `runs/` gives the causes and the next steps.
+**Status: not signed off.** One `make signoff` has run from a clean checkout to GDS, hand-off views and the full sign-off run in both modes at every corner (run signoff-1). Setup is met in both modes at ss, tt and ff. LVS finds nothing but the open clock nets below, and DRC nothing but 145 minimum-area markers on the same clock wires. Hold, the routed clock tree, 50 clock nets left open by the ECO's reroute, data slew and clock-pin slew are still missed. A recheck at commit 187a878 with every check but DRC passed 21 checks and left open only routing, LVS, parasitics, slack, clocks and electrical. Each miss stands in `signoff/pending` with its figure, and the record "Routing, ECO and the first sign-off" in `runs/` gives the causes and the next steps.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
