@@ -99,3 +99,10 @@ max = 45000
 [[goal]]
 figure = "bench_burst_cycles"      # interval between bursts offered back to back
 max = 45000
+
+# OUTLINE (from RTL freeze)
+# 45% starting utilization of the frozen netlist's cells and the seven SRAMs,
+# core 1.4 times as wide as tall: die 2631.20 x 1879.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 4950000
