@@ -2,12 +2,13 @@ SHELL := /bin/bash
 CONFIG = signoff/riverain_dfe.toml
 JOBS ?= 8
 
-.PHONY: all model model-test units bench bench-faults xcheck scan-sim scan-procedures ci ci-signoff ci-flow signoff handoff clean
+.PHONY: all model model-test units bench bench-faults xcheck scan-sim scan-procedures eco-compare-faults ci ci-signoff ci-flow signoff handoff clean
 
 all: handoff
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/reports.mk
 
 # MODEL AND VECTORS
 # The generated package and vectors are committed; this target writes them again.
@@ -40,6 +41,11 @@ scan-sim:
 scan-procedures: $(BUILD)/place.odb
 	bash tests/scan/procedures.sh
 
+# The ECO's comparison against the routed database, on good and bad
+# summaries.
+eco-compare-faults:
+	bash tests/eco/compare_faults.sh
+
 # CONTINUOUS INTEGRATION
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
@@ -48,16 +54,16 @@ ci-flow: place
 	$(MAKE) check derate derate-fault scan-procedures
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(JOBS)
 
-ci: model-test xcheck ci-signoff ci-flow
-	@echo "make ci: model tests, X-check, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
-	@echo "ci: 5 passed, 0 failed"
+ci: model-test xcheck eco-compare-faults ci-signoff ci-flow
+	@echo "make ci: model tests, X-check, ECO comparison faults, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
+	@echo "ci: 6 passed, 0 failed"
 
 # SIGN-OFF
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 # Every own check runs even when an earlier one fails, and so does the
 # sign-off run; the target fails if any of them failed.
 OWN_CHECKS = clock-report check derate xcheck scan-sim scan-procedures
-signoff: finish views
+signoff: finish views timing-reports
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then echo "own check $$check: pass"; \
@@ -66,7 +72,7 @@ signoff: finish views
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
-handoff: finish views
+handoff: finish views timing-reports
 
 clean:
 	rm -rf build/*

@@ -14,40 +14,68 @@ eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 views: $(VIEW_FILES)
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc grade3/grade3.tcl
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamps,flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc grade3/grade3.tcl)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep -h '^[a-z_]*:' $(BUILD)/cts_clock.txt
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	grep -h 'worst slack\|tns\|violations' $(BUILD)/route.log | tail -6
 
 # Extraction and its timing report run in a session of their own for each
 # routed stage.
-$(BUILD)/%_slow.spef: $(BUILD)/%.odb flow/extract.tcl flow/names.tcl
+$(BUILD)/%_slow.spef: $(BUILD)/%.odb $(call stamps,flow/extract.tcl flow/names.tcl)
 	STAGE=$* $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*.log 2>&1 || (tail -20 $(BUILD)/extract_$*.log; exit 1)
 	grep -h -A3 '^$*:' $(BUILD)/extract_$*.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route_slow.spef flow/eco.tcl
+# The ECO patches the routed database with the clock wires held, and its
+# result becomes eco.odb only when extraction shows no figure worse than
+# the routed database's, in either mode at any corner, clocks included.
+$(BUILD)/eco_patched.odb: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(call stamps,flow/eco.tcl flow/held_wires.tcl)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
-	grep -h '^eco:\|worst slack\|tns' $(BUILD)/eco.log
+	grep -h '^eco:' $(BUILD)/eco.log
 
-$(BUILD)/final.gds: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef flow/finish.tcl flow/stream.py
+$(BUILD)/timing_%_func.txt: $(BUILD)/%_slow.spef $(call stamps,flow/stage_timing.tcl constraints/func.sdc)
+	STAGE=$* MODE=func $(OPENROAD) flow/stage_timing.tcl > $(BUILD)/timing_$*_func.log 2>&1 || (tail -20 $(BUILD)/timing_$*_func.log; exit 1)
+
+$(BUILD)/timing_%_shift.txt: $(BUILD)/%_slow.spef $(call stamps,flow/stage_timing.tcl constraints/shift.sdc)
+	STAGE=$* MODE=shift $(OPENROAD) flow/stage_timing.tcl > $(BUILD)/timing_$*_shift.log 2>&1 || (tail -20 $(BUILD)/timing_$*_shift.log; exit 1)
+
+# The clock report's own verdict is read later; here only its figures.
+$(BUILD)/clock_%_slow.txt $(BUILD)/clock_%_fast.txt: $(BUILD)/%.odb $(call stamps,flow/clock_report.tcl)
+	rm -f $(BUILD)/clock_$*_slow.txt $(BUILD)/clock_$*_fast.txt
+	-CLOCK_DB=$(BUILD)/$*.odb CLOCK_CORNER=slow CLOCK_SUMMARY=$(BUILD)/clock_$*_slow.txt $(OPENROAD) flow/clock_report.tcl > $(BUILD)/clock_$*_slow.log 2>&1
+	-CLOCK_DB=$(BUILD)/$*.odb CLOCK_CORNER=fast CLOCK_SUMMARY=$(BUILD)/clock_$*_fast.txt $(OPENROAD) flow/clock_report.tcl > $(BUILD)/clock_$*_fast.log 2>&1
+	test -s $(BUILD)/clock_$*_slow.txt && test -s $(BUILD)/clock_$*_fast.txt
+
+ECO_SUMMARIES = $(foreach stage,route eco_patched,$(BUILD)/timing_$(stage)_func.txt $(BUILD)/timing_$(stage)_shift.txt \
+	$(BUILD)/clock_$(stage)_slow.txt $(BUILD)/clock_$(stage)_fast.txt)
+
+$(BUILD)/eco.odb: $(BUILD)/eco_patched.odb $(ECO_SUMMARIES) $(call stamps,flow/eco_compare.tcl)
+	tclsh flow/eco_compare.tcl > $(BUILD)/eco_compare.log 2>&1 || (cat $(BUILD)/eco_compare.log; exit 1)
+	cat $(BUILD)/eco_compare.log
+	cp $(BUILD)/eco_patched.odb $@
+	for corner in slow typical fast; do cp $(BUILD)/eco_patched_$$corner.spef $(BUILD)/eco_$$corner.spef; done
+
+$(BUILD)/eco_slow.spef: $(BUILD)/eco.odb
+	test -s $@
+
+$(BUILD)/final.gds: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(call stamps,flow/finish.tcl flow/stream.py)
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || (tail -20 $(BUILD)/finish.log; exit 1)
 	grep -h '^stream:' $(BUILD)/finish.log
 
 # Each view is written in a session of its own.
-$(VIEWS)/riverain_dfe.lef: $(BUILD)/final.gds flow/views.tcl
+$(VIEWS)/riverain_dfe.lef: $(BUILD)/final.gds $(call stamps,flow/views.tcl)
 	VIEW=lef $(OPENROAD) flow/views.tcl > $(BUILD)/views_lef.log 2>&1 || (tail -20 $(BUILD)/views_lef.log; exit 1)
 
-$(VIEWS)/riverain_dfe_%.lib: $(BUILD)/final.gds flow/views.tcl constraints/func.sdc
+$(VIEWS)/riverain_dfe_%.lib: $(BUILD)/final.gds $(call stamps,flow/views.tcl constraints/func.sdc)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
 
 # The corner's session writes its SPEF beside the Liberty.
 $(VIEWS)/riverain_dfe_%.spef: $(VIEWS)/riverain_dfe_%.lib
 	test -s $@
 
-$(VIEWS)/riverain_dfe_%.sdc: $(BUILD)/final.gds flow/views.tcl constraints/%.sdc
+$(VIEWS)/riverain_dfe_%.sdc: $(BUILD)/final.gds $(call stamps,flow/views.tcl constraints/%.sdc)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
 
 # The clock check runs at both corners and fails on either. Its fault case

@@ -22,6 +22,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set failures {}
+set summary {}
 
 # PARASITICS
 # A routed database is extracted with the kit's rules for the corner, an
@@ -43,9 +44,9 @@ if {$routed} {
     read_spef $spef
     puts "parasitics: extracted with [file tail $rules]"
 } else {
-    set_wire_rc -clock -h_resistance 1.567e-4 -h_capacitance 2.14962e-4 -v_resistance 1.567e-4 -v_capacitance 1.48128e-4
+    set_wire_rc -clock -resistance 3.0e-4 -capacitance 1.55e-4
     estimate_parasitics -placement
-    puts "parasitics: estimated from placement, clock wires on met3 east-west and met4 north-south (not routed)"
+    puts "parasitics: estimated from placement, clock wires as the tree stage estimates them (not routed)"
 }
 
 # CLOCK NETWORK
@@ -127,10 +128,18 @@ foreach port {clk_dsp hclk} {
                 set shape [$path_shape cget -shape]
                 if {[$shape isVia]} continue
                 set layer [$shape getTechLayer]
-                if {$layer in $trunk_layers} continue
+                if {$layer in $trunk_layers} {
+                    set width [expr {min([$shape getDX], [$shape getDY])}]
+                    if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL" && $width < [[$rule getLayerRule $layer] getWidth]} {
+                        lappend failures [format "%s: trunk net %s has a %.2f um wire on %s" $port [$net getName] [microns $width] [$layer getName]]
+                        dict incr summary ${port}_narrow_trunk
+                    }
+                    continue
+                }
                 set length [microns [expr {max([$shape getDX], [$shape getDY])}]]
                 if {$length > $access_length} {
                     lappend failures [format "%s: trunk net %s runs %.1f um on %s" $port [$net getName] $length [$layer getName]]
+                    dict incr summary ${port}_low_trunk
                 }
             }
         }
@@ -170,6 +179,7 @@ foreach port {clk_dsp hclk} {
     if {$over > 20} {
         lappend failures [format "%s: %d clock nets over the %.1f ns slew limit in all" $port $over [dict get $limits slew]]
     }
+    dict set summary ${port}_slew [list [lindex $worst 1] $over]
     if {[llength $net_slews] < 2} {
         lappend failures "$port: the port drives no clock tree"
     } else {
@@ -209,6 +219,7 @@ foreach clock {clk_dsp hclk} {
     }
     set insertion [lindex $latest 1]
     set skew [expr {$insertion - [lindex $earliest 1]}]
+    dict set summary $clock [list $insertion $skew]
     puts [format "%s %s: %d sinks, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
         $clock $corner [llength $values] $insertion [lindex $latest 0] [lindex $earliest 1] [lindex $earliest 0] $skew]
     if {$corner eq "slow" && $insertion > [dict get $limits insertion]} {
@@ -221,6 +232,25 @@ foreach clock {clk_dsp hclk} {
     } elseif {$skew > [dict get $targets skew]} {
         puts [format "note: %s skew %.3f ns is over the %.2f ns target" $clock $skew [dict get $targets skew]]
     }
+}
+
+# SUMMARY
+# CLOCK_SUMMARY names a file for the figures, two to a line, that the
+# ECO's comparison reads.
+if {[info exists ::env(CLOCK_SUMMARY)]} {
+    set channel [open $::env(CLOCK_SUMMARY) w]
+    foreach port {clk_dsp hclk} {
+        foreach key [list ${port}_low_trunk ${port}_narrow_trunk] {
+            if {![dict exists $summary $key]} {
+                dict set summary $key 0
+            }
+            dict set summary $key [list [dict get $summary $key] 0]
+        }
+    }
+    dict for {key values} $summary {
+        puts $channel "$key $values"
+    }
+    close $channel
 }
 
 # VERDICT

@@ -202,14 +202,14 @@ proc clock_tree::centre_gate {gate} {
 # A gate stands at the centre of its registers. Its taps stand at the
 # middle of their clusters and hang on group buffers beside the gate, so
 # that the gate drives a few short loads.
-proc clock_tree::gate_head {clock gate limit reach group_size} {
+proc clock_tree::gate_head {clock gate limit reach group_size group_reach} {
     variable gated
     centre_gate $gate
     set output [[output_pin $gate] getNet]
     $output setSigType CLOCK
     set taps [make_taps $clock $output $limit $reach]
     lappend gated {*}[lmap item $taps {[lindex $item 0] getInst}]
-    set groups [group_taps ${clock}_gated $taps $group_size]
+    set groups [group_taps ${clock}_gated $taps $group_size $group_reach]
     foreach item $groups {
         [lindex $item 0] connect $output
     }
@@ -220,11 +220,11 @@ proc clock_tree::gate_head {clock gate limit reach group_size} {
 
 # Taps are grouped under clkbuf_16 group buffers at the middle of each
 # group.
-proc clock_tree::group_taps {name taps group_size} {
+proc clock_tree::group_taps {name taps group_size reach} {
     variable trunk_buffer
     variable count
     set groups {}
-    foreach group [bisect $taps $group_size 100000.0] {
+    foreach group [bisect $taps $group_size $reach] {
         set group_name ${name}_group_[incr count]
         lassign [centroid $group] x y
         set cell [add_cell $trunk_buffer $group_name $x $y]
@@ -304,7 +304,7 @@ proc clock_tree::make_taps {clock source limit reach} {
 # them keep the polarity. The root drives about root_fanout first-level
 # inverters and no more, since each one adds its share of the long runs
 # to the root's load.
-proc clock_tree::build_trunk {clock taps gates group_size fanout root_fanout fractions} {
+proc clock_tree::build_trunk {clock taps gates group_size fanout root_fanout roots fractions reaches} {
     variable trunk_buffer
     variable trunk_inverter
     variable heads
@@ -315,17 +315,17 @@ proc clock_tree::build_trunk {clock taps gates group_size fanout root_fanout fra
     set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     set root_y [expr {[[$block getCoreArea] yMin] + [dbu 2.72]}]
 
-    set leaves [group_taps $clock $taps $group_size]
+    lassign $reaches group_reach second_reach
+    set leaves [group_taps $clock $taps $group_size $group_reach]
     lappend leaves {*}$gates
     set heads($clock) [lmap item $leaves {[lindex $item 0] getInst}]
 
     # Inverter levels, grouped from the bottom and placed from the top
-    set seconds [bisect $leaves $fanout 100000.0]
+    set seconds [bisect $leaves $fanout $second_reach]
     set second_points [lmap group $seconds {centroid $group}]
     set first_size [expr {max(1, ([llength $seconds] + $root_fanout - 1) / $root_fanout)}]
     set firsts [bisect [lmap group $seconds point $second_points {list $group {*}$point}] $first_size 100000.0]
     lassign $fractions first_fraction second_fraction
-    set root [add_cell $trunk_buffer ${clock}_root $root_x $root_y]
     set first_count 0
     set second_count 0
     set first_pins {}
@@ -347,12 +347,22 @@ proc clock_tree::build_trunk {clock taps gates group_size fanout root_fanout fra
             lappend second_pins [list [input_pin $second_cell]]
         }
         connect_loads $first_cell ${clock}_first_$first_count $second_pins
-        lappend first_pins [list [input_pin $first_cell]]
+        lappend first_pins [list [input_pin $first_cell] {*}[$first_cell getLocation]]
     }
-    connect_loads $root ${clock}_root $first_pins
-    [input_pin $root] connect $port
+
+    # Root buffers side by side at the port, each over its share of the
+    # first-level inverters
+    set root_cells {}
+    set root_count 0
+    foreach group [bisect $first_pins [expr {max(1, ([llength $first_pins] + $roots - 1) / $roots)}] 100000.0] {
+        set root [add_cell $trunk_buffer ${clock}_root_[incr root_count] $root_x $root_y]
+        connect_loads $root ${clock}_root_$root_count $group
+        [input_pin $root] connect $port
+        lappend root_cells $root
+    }
+    gather $root_cells $root_x $root_y
     $port setSigType CLOCK
-    return "[llength $taps] taps, [llength $gates] gates, [llength $leaves] group buffers and gates, $second_count second and $first_count first level inverters"
+    return "[llength $taps] taps, [llength $gates] gates, [llength $leaves] group buffers and gates, $second_count second and $first_count first level inverters, $root_count root buffers"
 }
 
 # The listed input pins leave their nets for a new net driven by the cell.
@@ -502,6 +512,27 @@ proc clock_tree::balance {clock cells overshoot} {
         }
     }
     return $added
+}
+
+# Every buffer, inverter and gate of a clock's tree is made FIRM, so that
+# later legalization and repair leave the tree where it was balanced and
+# its nets are not rerouted.
+proc clock_tree::fix_cells {clock} {
+    set nets [list [port_net $clock]]
+    set fixed 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [loads [lindex $nets $index]] {
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst] && ![is_gate $inst]} continue
+            $inst setPlacementStatus FIRM
+            incr fixed
+            set next [[output_pin $inst] getNet]
+            if {$next ne "NULL"} {
+                lappend nets $next
+            }
+        }
+    }
+    return $fixed
 }
 
 # REPORT

@@ -6,10 +6,12 @@ read_corners
 read_wire_rc
 set block [ord::get_db_block]
 
-# Clock wires run east-west on met3 and north-south on met4, with the
-# platform's figures for each. One clock layer would make the long
-# east-west runs 30% lighter than they are.
-set_wire_rc -clock -h_resistance 1.567e-4 -h_capacitance 2.14962e-4 -v_resistance 1.567e-4 -v_capacitance 1.48128e-4
+# Clock wires are estimated with the resistance and capacitance per um
+# that extraction gave the routed double-width trunk nets of the first
+# routed run (0.27 to 0.36 ohm and 0.14 to 0.16 fF per um on nets over
+# 1 mm). The platform's single-width met3 figures (0.157 ohm, 0.215 fF)
+# made the long trunk nets early and left 0.44 ns of routed skew.
+set_wire_rc -clock -resistance 3.0e-4 -capacitance 1.55e-4
 set start [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
@@ -26,32 +28,35 @@ set macro_pins [clock_tree::take_macro_pins clk_dsp]
 puts "cts: [llength $macro_pins] SRAM clock pins held back"
 
 # TAPS
-# Each tap is a clkbuf_16 that drives at most 40 registers within 200 um,
-# so there is no tree below it. Each unit gate stands at the centre of its
-# registers and drives the group buffers of its own taps, eight taps to a
-# group. Smaller groups load the gate's weak output more than they save
-# below it.
+# Each tap is a clkbuf_16 that drives at most 24 registers within 150 um,
+# so there is no tree below it and the clock pin slew stays under 150 ps
+# at tt. Taps of 40 within 200 um gave 213 ps. Each unit gate stands at
+# the centre of its registers and drives the group buffers of its own
+# taps, eight taps within 500 um to a group. Smaller groups load the
+# gate's weak output more than they save below it.
 set gates {}
 foreach gate [clock_tree::gates clk_dsp] {
-    lappend gates [clock_tree::gate_head clk_dsp $gate 40 200.0 8]
+    lappend gates [clock_tree::gate_head clk_dsp $gate 24 150.0 8 500.0]
 }
-set taps [clock_tree::make_taps clk_dsp [clock_tree::port_net clk_dsp] 40 200.0]
+set taps [clock_tree::make_taps clk_dsp [clock_tree::port_net clk_dsp] 24 150.0]
 puts "cts: clk_dsp has [llength $taps] free taps and [llength $gates] gates"
 
 # TRUNK
-# A single clkbuf_16 at the clock port, so that the port's modelled
-# buf_2 driver sees one light load. Below it two levels of clkinv_16
-# carry the long runs. The root drives four first-level inverters that
-# stand 20% of the way from the port to their loads, which keeps the
-# root's wire short; second-level ones stand 65% of the way from there
-# to the middle of their groups. Placed further out, the first-level nets
-# to the far corner pass the clock slew limit, and nearer in, the
-# second-level ones do.
-set trunk [clock_tree::build_trunk clk_dsp $taps $gates 8 5 4 {0.2 0.65}]
+# Two clkbuf_16 roots stand side by side at the clock port, each driving
+# two first-level inverters, and the port's modelled buf_2 driver sees
+# two light loads. Below them two levels of clkinv_16 carry the long runs.
+# First-level inverters stand 30% of the way from the port to their loads
+# and second-level ones 60% of the way from there to the middle of their
+# groups, so that no level's wire is much longer than the others'. With
+# one root over four inverters placed 20% and 65% out, the root's net
+# reached 0.40 ns of slew and a first-level net 0.57 ns. A second-level
+# inverter drives leaves within 700 um, since one that spread over 3.2 mm
+# of wire gave 0.61 ns.
+set trunk [clock_tree::build_trunk clk_dsp $taps $gates 8 5 4 2 {0.3 0.6} {500.0 700.0}]
 puts "cts: clk_dsp trunk $trunk"
 
-set hclk_taps [clock_tree::make_taps hclk [clock_tree::port_net hclk] 40 200.0]
-set trunk [clock_tree::build_trunk hclk $hclk_taps {} 8 5 4 {0.2 0.65}]
+set hclk_taps [clock_tree::make_taps hclk [clock_tree::port_net hclk] 24 150.0]
+set trunk [clock_tree::build_trunk hclk $hclk_taps {} 8 5 4 1 {0.3 0.6} {500.0 700.0}]
 puts "cts: hclk taps [llength $hclk_taps], trunk $trunk"
 puts [format "time: trunk built at %d s" [expr {[clock seconds] - $start}]]
 
@@ -71,11 +76,17 @@ estimate_parasitics -placement
 # many that they pass the latest. Taps then get stages of their own, as
 # many as bring them at most 0.08 ns past it. This keeps the stage count
 # near the group level's.
+# hclk is brought to the arrival of clk_dsp. In shift mode one tester
+# clock drives both trees, and an early hclk tree launched the AHB
+# outputs ahead of that clock's mean arrival (output hold -0.074 ns at ff).
 clock_tree::report_arrivals {clk_dsp hclk} $build/cts_clock_unbalanced.txt
 foreach {level overshoot} {heads 0.0 taps 0.08} {
     for {set round 1} {$round <= 3} {incr round} {
         set added 0
         foreach clock {clk_dsp hclk} {
+            if {$clock eq "hclk" && ![info exists clock_tree::target(hclk)]} {
+                set clock_tree::target(hclk) $clock_tree::target(clk_dsp)
+            }
             incr added [clock_tree::balance $clock [set clock_tree::${level}($clock)] $overshoot]
         }
         puts "cts: balance of $level, round $round added $added delay stages"
@@ -106,6 +117,9 @@ puts [format "time: repair done at %d s" [expr {[clock seconds] - $start}]]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach clock {clk_dsp hclk} {
+    puts "cts: [clock_tree::fix_cells $clock] $clock tree cells fixed in place"
+}
 estimate_parasitics -placement
 
 # REPORTS

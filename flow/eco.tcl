@@ -1,9 +1,13 @@
 source flow/setup.tcl
 source flow/names.tcl
+source flow/held_wires.tcl
+
+# The reroute runs on eight threads, pinned so that a rerun repeats.
+set_thread_count 8
 
 read_db $build/route.odb
 rename_clashing_nets
-read_corners
+read_corners {slow typical fast}
 read_wire_rc
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -17,32 +21,75 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # PARASITICS
 # The routed database's extraction comes from a session of its own.
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     read_spef -corner $corner $build/route_$corner.spef
 }
 
 proc report_state {label file} {
     puts "eco: $label"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
+    foreach corner {slow typical fast} {
+        puts [format "eco: %s %-7s setup %7.3f ns  hold %7.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
     report_tns -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
 }
 
 report_state before $build/eco_electrical_before.txt
 
+# CLOCK NETWORK
+# Nothing that touches a clock net may change. The clock nets and the
+# tree's cells are dont_touch for the repair. Registers and SRAMs stay
+# free, because a dont_touch load pin stops buffering with an error, so a
+# register that repair resized is given its old cell back. The check
+# below fails the stage if any cell on a clock net still moved or changed.
+set clock_nets {}
+set clock_terms {}
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lappend clock_nets $net
+    set terms {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terms [$inst getName]/[[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        dict set clock_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set clock_terms [$net getName] [lsort $terms]
+}
+set tree_cells {}
+dict for {name cell} $clock_cells {
+    if {![[[$block findInst $name] getMaster] isSequential]} {
+        lappend tree_cells $name
+    }
+}
+set_dont_touch [get_nets [lmap net $clock_nets {$net getName}]]
+set_dont_touch [get_cells $tree_cells]
+puts "eco: [llength $clock_nets] clock nets, [llength $tree_cells] tree cells held, [dict size $clock_cells] cells on clock nets watched"
+
 # REPAIR
 # Cells that stay are locked around legalization, so that only new and
-# resized cells move.
+# resized cells move. Hold is repaired at every corner with a margin that
+# sign-off's own extraction keeps.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
+
+set restored 0
+dict for {name cell} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $cell 0]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $cell 0]]
+        incr restored
+    }
+}
+puts "eco: $restored resized registers given their old cells back"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -59,6 +106,23 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+set moved {}
+dict for {name cell} $clock_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $cell} {
+        lappend moved $name
+    }
+}
+foreach net $clock_nets {
+    set terms [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
+    if {$terms ne [dict get $clock_terms [$net getName]]} {
+        lappend moved [$net getName]
+    }
+}
+if {[llength $moved]} {
+    error "eco: the repair changed the clock network at [llength $moved] cells or nets: [lrange $moved 0 9]"
+}
+
 # Nets whose pins were added, resized or moved lose their wires and are
 # routed again.
 set touched 0
@@ -74,6 +138,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $touched nets unrouted for the patch"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# REROUTE WITH THE CLOCK HELD
+set held [hold_wires $clock_nets]
+puts "eco: [dict size $held] clock nets held as fixed metal"
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break antenna rules again.
@@ -81,7 +149,35 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $build/eco_antenna
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
     detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+set changed [release_wires $held]
+if {[llength $changed]} {
+    error "eco: [llength $changed] clock nets changed while held: [lrange $changed 0 9]"
+}
 global_connect
 
+# CHECKS
+# The router's last report must hold no violation, and every signal net
+# with two or more pins must have a wire.
+set violations 0
+set report [open $build/eco_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "*violation type:*" $line]} {
+        incr violations
+    }
+}
+close $report
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend open_nets [$net getName]
+    }
+}
+puts "eco: $violations router violations, [llength $open_nets] unrouted nets"
+if {$violations || [llength $open_nets]} {
+    error "eco: routing not clean: $violations violations, unrouted [lrange $open_nets 0 9]"
+}
+
 puts [format "time: eco done at %d s" [expr {[clock seconds] - $start}]]
-write_db $build/eco.odb
+write_db $build/eco_patched.odb

@@ -7,18 +7,18 @@ source flow/names.tcl
 set stage $::env(STAGE)
 read_db $build/$stage.odb
 rename_clashing_nets
-read_corners
+read_corners {slow typical fast}
 source $platform/setRC.tcl
 
 # PARASITICS
 # Each corner takes the kit's extraction rules for its extreme.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner extreme} {slow max fast min} {
+foreach {corner extreme} {slow max typical nom fast min} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules.$extreme.calibre
     write_spef $build/${stage}_$corner.spef
 }
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     read_spef -corner $corner $build/${stage}_$corner.spef
 }
 

@@ -4,7 +4,7 @@ source flow/setup.tcl
 set_thread_count 8
 
 read_db $build/cts.odb
-read_corners
+read_corners {slow typical fast}
 read_wire_rc
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -15,6 +15,33 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_dont_use {*__probe* *__lpflow* *__clkbuf* *__clkinv* *__clkdly* *__dlymetal* *__edf* *__sedf*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Trunk nets may touch met1 and met2 only in the gcells of their pins.
+# A longer guide box on either layer means the net runs there.
+proc report_trunk_guides {label} {
+    set low 0
+    set nets 0
+    set examples {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "grade3_trunk"} continue
+        incr nets
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ni {met1 met2}} continue
+            set box [$guide getBox]
+            if {max([$box dx], [$box dy]) > min([$box dx], [$box dy])} {
+                incr low
+                if {[llength $examples] < 5} {
+                    lappend examples [format "%s %.1f um on %s" [$net getName] [microns [expr {max([$box dx], [$box dy])}]] [[$guide getLayer] getName]]
+                }
+            }
+        }
+    }
+    puts "guides $label: $low met1/met2 boxes longer than one gcell on $nets trunk nets"
+    foreach example $examples {
+        puts "  $example"
+    }
+}
 
 # GLOBAL ROUTE
 # Lower layers are derated hardest, since pin access crowds them. The
@@ -27,10 +54,14 @@ set_global_routing_layer_adjustment met4 0.1
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose
 puts [format "time: global route done at %d s" [expr {[clock seconds] - $start}]]
+report_trunk_guides "after global route"
 
 # REPAIR AT GLOBAL ROUTE
+# Slew and load are repaired to 80% of their limits, because the diodes
+# that antenna repair adds after detailed routing load the long nets
+# further (272 diode pins over 1.0 ns in the first routed run).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_design.rpt
@@ -42,9 +73,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_timing.rpt
 puts [format "time: repair at global route done at %d s" [expr {[clock seconds] - $start}]]
 
+report_trunk_guides "after repair"
+
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
 check_placement -verbose
+report_trunk_guides "after antenna repair"
 
 # GLOBAL ROUTE REPORTS
 estimate_parasitics -global_routing

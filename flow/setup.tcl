@@ -1,22 +1,25 @@
 source grade3/grade3.tcl
+source flow/block.tcl
 set_thread_count 4
 
 set top riverain_dfe
 set build $::env(BUILD)
 set kit $::env(KIT)
+grade3::configure -srams $block_srams -kit $kit
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-# The SRAMs have a typical view only, which serves both corners under the
-# Grade 3 derates.
-proc read_corners {} {
+# The SRAMs have a typical view only, which serves every corner under the
+# Grade 3 derates. The routed stages add the typical corner.
+proc read_corners {{corners {slow fast}}} {
     global cell_libs kit
-    define_corners slow fast
-    read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-    read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
-    foreach sram $grade3::srams {
-        read_liberty -corner slow [grade3::lib_path $kit $sram]
-        read_liberty -corner fast [grade3::lib_path $kit $sram]
+    set libraries {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__[dict get $libraries $corner].lib
+        foreach sram $grade3::srams {
+            read_liberty -corner $corner [grade3::lib_path $kit $sram]
+        }
     }
 }
 

@@ -1,9 +1,11 @@
 yosys -import
 source grade3/grade3.tcl
+source flow/block.tcl
 
 set top riverain_dfe
 set build $::env(BUILD)
 set kit $::env(KIT)
+grade3::configure -srams $block_srams -kit $kit
 set slow $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set srams {}
 foreach sram $grade3::srams {

@@ -39,6 +39,8 @@ switch -glob $view {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
         write_spef $views/${top}_$view.spef
+        # The timer takes the wires only from a SPEF read back.
+        read_spef $views/${top}_$view.spef
 
         # TIMING MODEL
         # The clock port's driving cell would count into every arc, so the
