@@ -38,7 +38,8 @@ def timeslot(rng):
 # the first with offsets 6 and 7 within 0.02 % in energy. Antenna B silent, or only its odd samples,
 # gives channel taps that are exactly zero. The noiseless full-scale flat burst has a rank-one
 # matrix and ties in the timing search. The three-path bursts of seeds 210 and 213 have solver sums
-# that cancel to their last 5 bits.
+# that cancel to their last 5 bits. The noiseless flat burst one sample late at the last timing offset
+# has 1 - rho at 0.97 x 2^-10, below the floor, and its LLR scale saturates at 32767.
 def special(rng):
     return [zero_slot(1),
             slot(rng, tsc=4, profile="two_path", noise=False),
@@ -50,7 +51,8 @@ def special(rng):
             slot(rng, tsc=0, profile="two_path", snr_db=20, lead=1, mute=slice(1, None, 2)),
             slot(rng, tsc=7, profile="flat", noise=False, scale=1900.0, lead=-1),
             slot(np.random.default_rng(210), tsc=2, profile="three_path", snr_db=20, lead=-1),
-            slot(np.random.default_rng(213), tsc=5, profile="three_path", snr_db=20, lead=-1)]
+            slot(np.random.default_rng(213), tsc=5, profile="three_path", snr_db=20, lead=-1),
+            slot(np.random.default_rng(1), tsc=0, profile=((1, 0.0),), noise=False, lead=7)]
 
 
 def framing(rng):
