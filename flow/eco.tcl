@@ -39,10 +39,12 @@ report_state before $build/eco_electrical_before.txt
 
 # CLOCK NETWORK
 # Nothing that touches a clock net may change. The clock nets and the
-# tree's cells are dont_touch for the repair. Registers and SRAMs stay
-# free, because a dont_touch load pin stops buffering with an error, so a
-# register that repair resized is given its old cell back. The check
-# below fails the stage if any cell on a clock net still moved or changed.
+# tree's cells are dont_touch for the repair. Registers and SRAMs cannot
+# be, because a dont_touch load pin stops buffering with an error, so
+# every register and latch cell is dont_use instead and no register can
+# be resized. A resized one would leave its clock net dirty, and the
+# incremental global route would take that net's wire. The check below
+# fails the stage if any cell on a clock net still moved or changed.
 set clock_nets {}
 set clock_terms {}
 set clock_cells {}
@@ -66,6 +68,7 @@ dict for {name cell} $clock_cells {
 }
 set_dont_touch [get_nets [lmap net $clock_nets {$net getName}]]
 set_dont_touch [get_cells $tree_cells]
+set_dont_use {*__probe* *__lpflow* *__clkbuf* *__clkinv* *__clkdly* *__dlymetal* *__edf* *__sedf* *__df* *__sdf* *__dl*}
 puts "eco: [llength $clock_nets] clock nets, [llength $tree_cells] tree cells held, [dict size $clock_cells] cells on clock nets watched"
 
 # REPAIR
@@ -80,16 +83,6 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
-
-set restored 0
-dict for {name cell} $clock_cells {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $cell 0]} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $cell 0]]
-        incr restored
-    }
-}
-puts "eco: $restored resized registers given their old cells back"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -132,12 +125,24 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            error "eco: clock net [$net getName] would lose its wire at $name"
+        }
         odb::dbWire_destroy [$net getWire]
         incr touched
     }
 }
 puts "eco: $touched nets unrouted for the patch"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+set lost {}
+foreach net $clock_nets {
+    if {[$net getWire] eq "NULL"} {
+        lappend lost [$net getName]
+    }
+}
+if {[llength $lost]} {
+    error "eco: [llength $lost] clock nets lost their wires in the incremental global route: [lrange $lost 0 9]"
+}
 
 # REROUTE WITH THE CLOCK HELD
 set held [hold_wires $clock_nets]
