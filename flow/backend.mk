@@ -18,7 +18,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamps,flow/cts.tcl flow/clock_tree.
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep -h '^[a-z_]*:' $(BUILD)/cts_clock.txt
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl flow/held_wires.tcl)
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	grep -h 'worst slack\|tns\|violations' $(BUILD)/route.log | tail -6
 

@@ -2,7 +2,8 @@
 # included, and neither FIXED wires nor dont_touch stop it. A held net is
 # therefore turned into a special net for the duration: its wire leaves
 # the net, its shapes stand in as special wires, which the router treats
-# as fixed metal, and the wire is put back afterwards.
+# as fixed metal, and the wire is put back afterwards. Its guides go, since
+# the router stops on a guide that no routed net connects.
 
 proc wire_shapes {wire} {
     set shapes {}
@@ -46,6 +47,7 @@ proc hold_wires {nets} {
             }
         }
         $wire detach
+        $net clearGuides
         $net setSpecial
         dict set held [$net getName] [list $wire $shapes]
     }

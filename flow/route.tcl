@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/held_wires.tcl
 
 # Routing alone runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
@@ -76,9 +77,16 @@ puts [format "time: repair at global route done at %d s" [expr {[clock seconds] 
 report_trunk_guides "after repair"
 
 # ANTENNAS
+# The incremental route that follows each round of diodes gives the
+# trunk nets it touches met1 and met2 (45 guide boxes on 489 trunk nets
+# in the first run of this tree). The whole design is therefore routed
+# again once the diodes stand, which gives every trunk net its layers.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
 check_placement -verbose
 report_trunk_guides "after antenna repair"
+global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion_final.rpt -verbose
+puts [format "time: global route with diodes done at %d s" [expr {[clock seconds] - $start}]]
+report_trunk_guides "after the second global route"
 
 # GLOBAL ROUTE REPORTS
 estimate_parasitics -global_routing
@@ -102,11 +110,25 @@ detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.l
     -droute_end_iter 64 -verbose 1
 puts [format "time: detailed route done at %d s" [expr {[clock seconds] - $start}]]
 
-# Diodes that the detailed routes still need are added and routed once more.
+# Diodes that the detailed routes still need are added and routed once
+# more, with the clock wires held as fixed metal so that the reroute
+# cannot move them.
 if {[check_antennas -report_file $build/route_antennas.txt]} {
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
+        }
+    }
+    set held [hold_wires $clock_nets]
+    puts "route: [dict size $held] clock nets held for the antenna repair"
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
     detailed_route -output_drc $build/route_drc.rpt \
         -droute_end_iter 64 -verbose 1
+    set changed [release_wires $held]
+    if {[llength $changed]} {
+        error "route: [llength $changed] clock nets changed while held: [lrange $changed 0 9]"
+    }
     check_antennas -report_file $build/route_antennas.txt
 }
 
