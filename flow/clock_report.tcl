@@ -128,9 +128,13 @@ foreach port {clk_dsp hclk} {
                 set shape [$path_shape cget -shape]
                 if {[$shape isVia]} continue
                 set layer [$shape getTechLayer]
+                # The router tapers a trunk wire to the default width where
+                # it meets a pin, so only runs longer than an access count.
                 if {$layer in $trunk_layers} {
                     set width [expr {min([$shape getDX], [$shape getDY])}]
-                    if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL" && $width < [[$rule getLayerRule $layer] getWidth]} {
+                    set length [microns [expr {max([$shape getDX], [$shape getDY])}]]
+                    if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL" && $width < [[$rule getLayerRule $layer] getWidth]
+                        && $length > $access_length} {
                         lappend failures [format "%s: trunk net %s has a %.2f um wire on %s" $port [$net getName] [microns $width] [$layer getName]]
                         dict incr summary ${port}_narrow_trunk
                     }

@@ -145,8 +145,10 @@ if {[llength $lost]} {
 }
 
 # REROUTE WITH THE CLOCK HELD
-set held [hold_wires $clock_nets]
-puts "eco: [dict size $held] clock nets held as fixed metal"
+write_def $build/eco_held.def
+set patches [wire_patches $build/eco_held.def [lmap net $clock_nets {$net getName}]]
+set held [hold_wires $clock_nets $patches]
+puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches"
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break antenna rules again.

@@ -28,8 +28,40 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
+# The wire path iterator leaves out the router's patches (RECT), and a
+# held net without them shows minimum-area violations that the router can
+# neither mend nor ignore. The patches are read from a DEF of the same
+# database, as {layer x0 y0 x1 y1} for each named net.
+proc wire_patches {def names} {
+    set wanted {}
+    foreach name $names {
+        dict set wanted $name {}
+    }
+    set tech [ord::get_db_tech]
+    set patches {}
+    set channel [open $def]
+    set in_nets 0
+    set current ""
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS\s} $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+            set current [expr {[dict exists $wanted $name] ? $name : ""}]
+        }
+        if {$current eq "" || ![string match "*RECT*" $line]} continue
+        foreach {- layer x y x0 y0 x1 y1} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|MASK\s+\d+))*\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} $line] {
+            dict lappend patches $current [list [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+    }
+    close $channel
+    return $patches
+}
+
 # Returns a dict of net name -> {wire shapes} for the nets it holds.
-proc hold_wires {nets} {
+proc hold_wires {nets {patches {}}} {
     set held {}
     foreach net $nets {
         set wire [$net getWire]
@@ -43,6 +75,12 @@ proc hold_wires {nets} {
                 odb::dbSBox_create $swire $via [expr {$x0 - [$box xMin]}] [expr {$y0 - [$box yMin]}] NONE
             } else {
                 lassign $shape layer x0 y0 x1 y1
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            }
+        }
+        if {[dict exists $patches [$net getName]]} {
+            foreach patch [dict get $patches [$net getName]] {
+                lassign $patch layer x0 y0 x1 y1
                 odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
             }
         }

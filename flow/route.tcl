@@ -120,8 +120,10 @@ if {[check_antennas -report_file $build/route_antennas.txt]} {
             lappend clock_nets $net
         }
     }
-    set held [hold_wires $clock_nets]
-    puts "route: [dict size $held] clock nets held for the antenna repair"
+    write_def $build/route_held.def
+    set patches [wire_patches $build/route_held.def [lmap net $clock_nets {$net getName}]]
+    set held [hold_wires $clock_nets $patches]
+    puts "route: [dict size $held] clock nets held for the antenna repair, with [llength [concat {*}[dict values $patches]]] patches"
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
     detailed_route -output_drc $build/route_drc.rpt \
         -droute_end_iter 64 -verbose 1
