@@ -100,7 +100,8 @@ def loaded_sixteenth(h, e):
 
 def corrupt_cases(folder):
     for name in os.listdir(gen_cases.CASES):
-        shutil.copy(os.path.join(gen_cases.CASES, name), folder)
+        if os.path.isfile(os.path.join(gen_cases.CASES, name)):
+            shutil.copy(os.path.join(gen_cases.CASES, name), folder)
     with open(os.path.join(folder, "special.llr.hex"), "a") as out:
         out.write("80\n")
     return folder
