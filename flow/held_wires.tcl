@@ -3,7 +3,9 @@
 # therefore turned into a special net for the duration: its wire leaves
 # the net, its shapes stand in as special wires, which the router treats
 # as fixed metal, and the wire is put back afterwards. Its guides go, since
-# the router stops on a guide that no routed net connects.
+# the router stops on a guide that no routed net connects. The special
+# boxes are STRIPE shapes, because the router extends a box of shape type
+# NONE by half its width at both ends.
 
 proc wire_shapes {wire} {
     set shapes {}
@@ -72,16 +74,16 @@ proc hold_wires {nets {patches {}}} {
             if {[lindex $shape 0] eq "via"} {
                 lassign $shape - via x0 y0
                 set box [$via getBBox]
-                odb::dbSBox_create $swire $via [expr {$x0 - [$box xMin]}] [expr {$y0 - [$box yMin]}] NONE
+                odb::dbSBox_create $swire $via [expr {$x0 - [$box xMin]}] [expr {$y0 - [$box yMin]}] STRIPE
             } else {
                 lassign $shape layer x0 y0 x1 y1
-                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
             }
         }
         if {[dict exists $patches [$net getName]]} {
             foreach patch [dict get $patches [$net getName]] {
                 lassign $patch layer x0 y0 x1 y1
-                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
             }
         }
         $wire detach
