@@ -149,7 +149,32 @@ write_def $build/eco_held.def
 set patches [wire_patches $build/eco_held.def [lmap net $clock_nets {$net getName}]]
 set held [hold_wires $clock_nets $patches]
 puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches"
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 16 -verbose 1
+
+# A held wire that leaves the router a violation it cannot mend, over the
+# pin of a new or resized cell, is freed, and only those clock nets may be
+# rerouted. Their names are reported, and the comparison with the routed
+# database still judges every clock figure.
+proc router_violations {report} {
+    set count 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+set freed [held_conflicts $build/eco_drc.rpt $held]
+puts "eco: [llength $freed] held clock nets named in router violations, freed: $freed"
+if {[llength $freed]} {
+    set held [free_wires $held $freed]
+}
+if {[llength $freed] || [router_violations $build/eco_drc.rpt]} {
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # Rerouted nets can break antenna rules again.
 for {set round 0} {$round < 3 && [check_antennas -report_file $build/eco_antennas.txt]} {incr round} {
@@ -165,14 +190,7 @@ global_connect
 # CHECKS
 # The router's last report must hold no violation, and every signal net
 # with two or more pins must have a wire.
-set violations 0
-set report [open $build/eco_drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match "*violation type:*" $line]} {
-        incr violations
-    }
-}
-close $report
+set violations [router_violations $build/eco_drc.rpt]
 set open_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

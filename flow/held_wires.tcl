@@ -5,7 +5,9 @@
 # as fixed metal, and the wire is put back afterwards. Its guides go, since
 # the router stops on a guide that no routed net connects. The special
 # boxes are STRIPE shapes, because the router extends a box of shape type
-# NONE by half its width at both ends.
+# NONE by half its width at both ends. The pins of a held net lose their
+# preferred access points, which the router finds no more and stops on
+# (DRT-0300) when it writes its result back.
 
 proc wire_shapes {wire} {
     set shapes {}
@@ -86,10 +88,55 @@ proc hold_wires {nets {patches {}}} {
                 odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
             }
         }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
         $wire detach
         $net clearGuides
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
         $net setSpecial
-        dict set held [$net getName] [list $wire $shapes]
+        dict set held [$net getName] [list $wire $shapes $guides]
+    }
+    return $held
+}
+
+# Held nets that the router's report names in a violation. A new or
+# resized cell whose pin lies under a held wire cannot be reached, and the
+# router cannot move the held wire to make room.
+proc held_conflicts {report held} {
+    set names {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[dict exists $held $name]} {
+                lappend names $name
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $names]
+}
+
+# The named nets get their wires and guides back as ordinary nets, so
+# that the router may move them, and leave the held set.
+proc free_wires {held names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        lassign [dict get $held $name] wire shapes guides
+        set net [$block findNet $name]
+        $net destroySWires
+        $net clearSpecial
+        $wire attach $net
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        }
+        set held [dict remove $held $name]
     }
     return $held
 }
@@ -100,7 +147,7 @@ proc release_wires {held} {
     set block [ord::get_db_block]
     set changed {}
     dict for {name item} $held {
-        lassign $item wire shapes
+        lassign $item wire shapes guides
         set net [$block findNet $name]
         $net destroySWires
         $net clearSpecial

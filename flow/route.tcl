@@ -109,6 +109,7 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
     -droute_end_iter 64 -verbose 1
 puts [format "time: detailed route done at %d s" [expr {[clock seconds] - $start}]]
+write_db $build/route_drt.odb
 
 # Diodes that the detailed routes still need are added and routed once
 # more, with the clock wires held as fixed metal so that the reroute
@@ -125,6 +126,14 @@ if {[check_antennas -report_file $build/route_antennas.txt]} {
     set held [hold_wires $clock_nets $patches]
     puts "route: [dict size $held] clock nets held for the antenna repair, with [llength [concat {*}[dict values $patches]]] patches"
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
+    detailed_route -output_drc $build/route_drc.rpt \
+        -droute_end_iter 16 -verbose 1
+
+    # A held wire over the pin of a new diode leaves a violation that the
+    # router cannot mend, so such a clock net is freed and rerouted.
+    set freed [held_conflicts $build/route_drc.rpt $held]
+    puts "route: [llength $freed] held clock nets named in router violations, freed: $freed"
+    set held [free_wires $held $freed]
     detailed_route -output_drc $build/route_drc.rpt \
         -droute_end_iter 64 -verbose 1
     set changed [release_wires $held]
