@@ -119,9 +119,11 @@ if {[llength $moved]} {
 # Nets whose pins were added, resized or moved lose their wires and are
 # routed again.
 set touched 0
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    lappend changed_cells $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -144,17 +146,27 @@ if {[llength $lost]} {
     error "eco: [llength $lost] clock nets lost their wires in the incremental global route: [lrange $lost 0 9]"
 }
 
-# REROUTE WITH THE CLOCK HELD
-write_def $build/eco_held.def
-set patches [wire_patches $build/eco_held.def [lmap net $clock_nets {$net getName}]]
-set held [hold_wires $clock_nets $patches]
-puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches"
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 16 -verbose 1
+# The repair is done, and antenna repair below may have to give a clock
+# net that is not held a diode.
+unset_dont_touch [get_nets [lmap net $clock_nets {$net getName}]]
+unset_dont_touch [get_cells $tree_cells]
 
-# A held wire that leaves the router a violation it cannot mend, over the
-# pin of a new or resized cell, is freed, and only those clock nets may be
-# rerouted. Their names are reported, and the comparison with the routed
-# database still judges every clock figure.
+# REROUTE WITH THE CLOCK HELD
+# A clock wire on li1 or met1 over the pin of a new or resized cell would
+# leave the router no way to that pin, so such clock nets are not held
+# and may be rerouted. They are named here, and the comparison with the
+# routed database judges every clock figure. The set is chosen before
+# the router runs, since a net taken out of the held set between two
+# router runs in one session has no pin access in the second.
+set free [nets_over_cells $clock_nets $changed_cells 0.5]
+puts "eco: [llength $free] clock nets pass over or reach a changed cell and are not held: $free"
+set held_nets [lmap net $clock_nets {expr {[$net getName] in $free ? [continue] : $net}}]
+write_def $build/eco_held.def
+set patches [wire_patches $build/eco_held.def [lmap net $held_nets {$net getName}]]
+set held [hold_wires $held_nets $patches]
+puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches"
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
 proc router_violations {report} {
     set count 0
     set channel [open $report]
@@ -165,15 +177,6 @@ proc router_violations {report} {
     }
     close $channel
     return $count
-}
-
-set freed [held_conflicts $build/eco_drc.rpt $held]
-puts "eco: [llength $freed] held clock nets named in router violations, freed: $freed"
-if {[llength $freed]} {
-    set held [free_wires $held $freed]
-}
-if {[llength $freed] || [router_violations $build/eco_drc.rpt]} {
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # Rerouted nets can break antenna rules again.

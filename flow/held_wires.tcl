@@ -91,54 +91,89 @@ proc hold_wires {nets {patches {}}} {
         set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
         }
-        $wire detach
-        $net clearGuides
         foreach iterm [$net getITerms] {
             $iterm clearPrefAccessPoints
         }
+        $wire detach
+        $net clearGuides
         $net setSpecial
         dict set held [$net getName] [list $wire $shapes $guides]
     }
     return $held
 }
 
-# Held nets that the router's report names in a violation. A new or
-# resized cell whose pin lies under a held wire cannot be reached, and the
-# router cannot move the held wire to make room.
-proc held_conflicts {report held} {
-    set names {}
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-            if {[dict exists $held $name]} {
-                lappend names $name
+# Clock nets that cannot be held around the named cells: those with a pin
+# on one of them, and those whose wire on li1 or met1 passes within margin
+# of one of their pins, since the router could then reach that pin only
+# through the held wire.
+proc nets_over_cells {nets insts margin} {
+    set bucket [dbu 20.0]
+    set grid {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x0 y0 x1 y1
+            } else {
+                lassign $shape layer x0 y0 x1 y1
+                if {[$layer getName] ni {li1 met1}} continue
+            }
+            for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+                for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+                    dict lappend grid $gx,$gy [list [$net getName] $x0 $y0 $x1 $y1]
+                }
             }
         }
     }
-    close $channel
+    set names {}
+    set grow [dbu $margin]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                lappend names [$net getName]
+            }
+            set box [$iterm getBBox]
+            set px0 [expr {[$box xMin] - $grow}]
+            set py0 [expr {[$box yMin] - $grow}]
+            set px1 [expr {[$box xMax] + $grow}]
+            set py1 [expr {[$box yMax] + $grow}]
+            for {set gx [expr {$px0 / $bucket}]} {$gx <= $px1 / $bucket} {incr gx} {
+                for {set gy [expr {$py0 / $bucket}]} {$gy <= $py1 / $bucket} {incr gy} {
+                    if {![dict exists $grid $gx,$gy]} continue
+                    foreach item [dict get $grid $gx,$gy] {
+                        lassign $item name x0 y0 x1 y1
+                        if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+                            lappend names $name
+                        }
+                    }
+                }
+            }
+        }
+    }
     return [lsort -unique $names]
 }
 
-# The named nets get their wires and guides back as ordinary nets, so
-# that the router may move them, and leave the held set.
-proc free_wires {held names} {
-    set block [ord::get_db_block]
-    foreach name $names {
-        lassign [dict get $held $name] wire shapes guides
-        set net [$block findNet $name]
-        $net destroySWires
-        $net clearSpecial
-        $wire attach $net
-        foreach guide $guides {
-            lassign $guide layer via_layer x0 y0 x1 y1 congested
-            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-        }
-        set held [dict remove $held $name]
+proc restore_wire {name item} {
+    lassign $item wire shapes guides
+    set net [[ord::get_db_block] findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    return $held
+    $wire attach $net
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $copy setIsConnectedToTerm $to_term
+        $copy setIsJumper $jumper
+    }
 }
 
 # Puts every held wire back and returns the names of nets whose shapes
@@ -147,16 +182,12 @@ proc release_wires {held} {
     set block [ord::get_db_block]
     set changed {}
     dict for {name item} $held {
-        lassign $item wire shapes guides
         set net [$block findNet $name]
-        $net destroySWires
-        $net clearSpecial
         if {[$net getWire] ne "NULL"} {
             lappend changed $name
-            odb::dbWire_destroy [$net getWire]
         }
-        $wire attach $net
-        if {[wire_shapes [$net getWire]] ne $shapes} {
+        restore_wire $name $item
+        if {[wire_shapes [$net getWire]] ne [lindex $item 1]} {
             lappend changed $name
         }
     }

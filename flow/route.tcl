@@ -113,27 +113,34 @@ write_db $build/route_drt.odb
 
 # Diodes that the detailed routes still need are added and routed once
 # more, with the clock wires held as fixed metal so that the reroute
-# cannot move them.
+# cannot move them. A clock net that gets a diode, or whose wire on li1 or
+# met1 passes over a new diode's pin, is not held, since the router could
+# not reach that pin. The set is chosen before the router runs.
 if {[check_antennas -report_file $build/route_antennas.txt]} {
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] 1
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            lappend diodes $inst
+        }
+    }
     set clock_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK"} {
             lappend clock_nets $net
         }
     }
+    set free [nets_over_cells $clock_nets $diodes 0.5]
+    puts "route: [llength $diodes] diodes added, [llength $free] clock nets at them are not held: $free"
+    set held_nets [lmap net $clock_nets {expr {[$net getName] in $free ? [continue] : $net}}]
     write_def $build/route_held.def
-    set patches [wire_patches $build/route_held.def [lmap net $clock_nets {$net getName}]]
-    set held [hold_wires $clock_nets $patches]
+    set patches [wire_patches $build/route_held.def [lmap net $held_nets {$net getName}]]
+    set held [hold_wires $held_nets $patches]
     puts "route: [dict size $held] clock nets held for the antenna repair, with [llength [concat {*}[dict values $patches]]] patches"
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
-    detailed_route -output_drc $build/route_drc.rpt \
-        -droute_end_iter 16 -verbose 1
-
-    # A held wire over the pin of a new diode leaves a violation that the
-    # router cannot mend, so such a clock net is freed and rerouted.
-    set freed [held_conflicts $build/route_drc.rpt $held]
-    puts "route: [llength $freed] held clock nets named in router violations, freed: $freed"
-    set held [free_wires $held $freed]
     detailed_route -output_drc $build/route_drc.rpt \
         -droute_end_iter 64 -verbose 1
     set changed [release_wires $held]
