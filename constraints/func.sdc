@@ -58,6 +58,19 @@ set_input_delay {*}$bus -min 0.0 $ahb_inputs
 set_output_delay {*}$bus -max 9.6 $ahb_outputs
 set_output_delay {*}$bus -min 0.0 $ahb_outputs
 
+# SCAN PORTS IN THE FLOW
+# With ::scan_free the flow also repairs the shift paths in this mode. The
+# scan ports then take the shift procedures' hold budget (0 ns each way
+# from the mean clock arrival) against clk_dsp and no setup budget, since
+# shift runs at 40 ns. The routed run before this left scan_in[4] to
+# u_buf_b1/capture1[27] 0.071 ns short of hold at ff in shift mode.
+if {[info exists ::scan_free] && $::scan_free} {
+    set_input_delay {*}$dsp -max 0.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$dsp -min 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$dsp -max 0.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$dsp -min 0.0 [get_ports {scan_out[*]}]
+}
+
 # ASYNCHRONOUS RESET
 # rst_dsp_n is asserted at any time and reaches only the reset
 # synchronizer. Its wire is bounded by one clk_dsp period, and a hold

@@ -151,3 +151,39 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - see the record
      - Routing, ECO and the first sign-off
+   * - cts-4
+     - place-3 database of signoff-1 (clock tree stage of ba014fc and trials)
+     - clock tree (estimate), four trunk placements
+     - 1
+     - 57,813
+     - –
+     - +0.022 (tree stage)
+     - 0
+     - +0.089
+     - –
+     - –
+     - Clock tree, held clock wires and the second sign-off
+   * - eco-trials
+     - routed database of signoff-1
+     - ECO stage, seven trials of the held-wire method
+     - 1
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 0 router violations in trial 7 (held set chosen before routing)
+     - Clock tree, held clock wires and the second sign-off
+   * - route-4
+     - 84315ff RTL; flow of ba014fc through the tree, of 656962b for routing (``make signoff`` in a clean clone, stopped after detailed routing)
+     - detailed route
+     - 1
+     - 57,813
+     - –
+     - -0.081 (extracted)
+     - –
+     - +0.011 func, -0.071 shift (ff)
+     - 0
+     - 0 router violations
+     - Clock tree, held clock wires and the second sign-off

@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Status: not signed off.** One `make signoff` has run from a clean checkout to GDS, hand-off views and the full sign-off run in both modes at every corner (run signoff-1). Setup is met in both modes at ss, tt and ff. LVS finds nothing but the open clock nets below, and DRC nothing but 145 minimum-area markers on the same clock wires. Hold, the routed clock tree, 50 clock nets left open by the ECO's reroute, data slew and clock-pin slew are still missed. A recheck at commit 187a878 with every check but DRC passed 21 checks and left open only routing, LVS, parasitics, slack, clocks and electrical. Each miss stands in `signoff/pending` with its figure, and the record "Routing, ECO and the first sign-off" in `runs/` gives the causes and the next steps.
+**Status: not signed off.** The last whole sign-off run is signoff-1: `make signoff` from a clean checkout to GDS, hand-off views and the sign-off run in both modes at every corner. Setup is met in both modes at ss, tt and ff there, and its misses are in the clock tree and the ECO stage. The clock tree has since been built again and routed in run route-4 (record "Clock tree, held clock wires and the second sign-off"), which meets the insertion, skew and clock slew limits routed, gives no trunk net a met1 or met2 guide in global routing, and still leaves 107 short trunk runs below met3 at the taps. The ECO stage now holds the clock wires as fixed metal while the router runs, and keeps its result only when extraction shows no figure worse than the routed database. That stage has routed clean in a trial on the signoff-1 database, but has not yet run to its end on the new tree, and no sign-off run has followed. Each miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -12,7 +12,7 @@ The design is flat, so the flat timing that sign-off reports is the block's own 
 
 ## Targets and results
 
-Figures come from run signoff-1 (RTL of 84315ff, flow of 8d06cbb) unless the run says otherwise. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Figures come from run signoff-1 (RTL of 84315ff, flow of 8d06cbb) unless the run says otherwise. Run route-4 (flow of ba014fc through the tree, 656962b for routing) stopped after detailed routing, and its figures are before any ECO. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -21,11 +21,11 @@ Figures come from run signoff-1 (RTL of 84315ff, flow of 8d06cbb) unless the run
 | fixed point against float64 at raw BER 1e-2 | 0.2 dB | at most 0.06 dB | model accuracy run, seed 1 |
 | setup, both modes, ss tt ff | 0 violations | met at every corner (ECO stage: clk_dsp WNS +0.021 ns) | signoff-1 |
 | hold, both modes | 0 violations | missed: -0.057 ns ss, -0.196 ns tt, -0.169 ns ff (func) | signoff-1 |
-| clock insertion at ss with aging | 4.0 ns | 3.432 ns (3.754 ns before the ECO) | signoff-1 clock report |
-| clock skew | 0.6 ns | missed: 0.781 ns ss, 0.372 ns ff (0.443 and 0.192 ns before the ECO) | signoff-1 clock report |
-| clock net slew | 0.5 ns | missed: 0.542 ns at `u_gate_solver/u_cell/CLK` | signoff-1 clock report |
-| clock pin slew at tt | 150 ps | missed: 212.8 ps, 673 of 5,107 pins | signoff-1 |
-| clock trunk on met3 and met4 only | no segment over 5 um below met3 | missed: 597 segments | signoff-1 clock report |
+| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.833 ns, over the target (signoff-1: 3.432 after its ECO) | route-4 clock report |
+| clock skew | 0.6 ns (target 0.25) | 0.458 ns ss, 0.168 ns ff, over the target (signoff-1: 0.781 ns after its ECO) | route-4 clock report |
+| clock net slew | 0.5 ns | 0.494 ns at `clk_dsp_second_9/A` (signoff-1: 0.542 ns) | route-4 clock report |
+| clock pin slew at tt | 150 ps | missed in signoff-1: 212.8 ps, 673 of 5,107 pins; taps are now 24 registers, not yet measured by sign-off | signoff-1 |
+| clock trunk on met3 and met4 only | no segment over 5 um below met3 | missed: 107 runs, the longest 31.7 um (signoff-1: 597 after its ECO) | route-4 clock report |
 | global route overflow | 0 | 0 | signoff-1 |
 | detailed route, opens and rules | clean | router 0 violations; after the ECO 50 opens on clock group nets and 145 met3/met4 minimum-area markers | signoff-1 |
 | antennas | clean | clean | signoff-1 |
@@ -41,9 +41,16 @@ Figures come from run signoff-1 (RTL of 84315ff, flow of 8d06cbb) unless the run
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script, the flow from synthesis to GDS and hand-off views, and these sign-off checks on signoff-1: design, size, structure and crossings (with the configuration of commit 4ddeb29, run on their own on the signoff-1 netlist), bench, coverage, mutants, gatesim, equivalence, rtl (with `hresetn` described as an asynchronous reset, commit 26ca4c4, run on its own), placement, macros, grid, antennas, power, IR, corners, SDC, constrained, exceptions. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain and the scan procedure check.
+Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, hand-off views and derated timing reports, and these sign-off checks on signoff-1: design, size, structure and crossings (with the configuration of commit 4ddeb29, run on their own on the signoff-1 netlist), bench, coverage, mutants, gatesim, equivalence, rtl (with `hresetn` described as an asynchronous reset, commit 26ca4c4, run on its own), placement, macros, grid, antennas, power, IR, corners, SDC, constrained, exceptions. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check and the ECO comparison's fault cases.
 
-Open, each with its figure in `signoff/pending`: hold, the clock tree after the ECO (skew, trunk layers, net and pin slew), the 50 open clock nets and their partial parasitics, data slew and SRAM output load, the shift mode's output hold on functional outputs, and DRC. The record in `runs/` gives the causes and next steps.
+Open, each with its figure in `signoff/pending` or in the record "Clock tree, held clock wires and the second sign-off":
+
+- the ECO stage with held clock wires, and the route stage's antenna repair with held clock wires, run to their end on the new tree, then a whole `make signoff` from a clean checkout
+- the routing, LVS, parasitics, DRC, hold, clocks and electrical misses of signoff-1, which came from its ECO and its tree; the new tree and ECO address them but no sign-off run has measured them yet
+- 107 trunk runs below met3 at the taps (route-4), and the plan's insertion (3.5 ns) and skew (0.25 ns) targets
+- pins over the data slew limit on antenna-loaded nets (1,129 at route-4 before the ECO's slew repair)
+- six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
+- the hand-off Liberty of signoff-1 lacks wire delay; `make views` reads the SPEF back since, with no run yet
 
 ## Running it
 
@@ -51,16 +58,17 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check, the SDC derate check with its fault case, the scan procedure check and `signoff run --early` on the placed database |
+| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, the ECO comparison on good and bad summaries, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check, the SDC derate check with its fault case, the scan procedure check and `signoff run --early` on the placed database |
 | `make bench` | the ten top-level bench runs; `make bench-faults` the planted bench faults |
 | `make units` | every unit bench against the model |
 | `make model` | regenerates the numeric package and the test vectors from the model |
 | `make synth floorplan pdn place` | the flow stages, each saving a database under `build/riverain_dfe/` |
-| `make cts route eco finish views` | the back-end stages: clock tree, routing, ECO, fill and GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, SDC for each mode), each written in a session of its own |
+| `make cts route eco finish views` | the back-end stages: clock tree, routing, ECO, fill and GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, SDC for each mode), each written in a session of its own. The ECO's result is kept only when extraction shows no figure worse than the routed database's in either mode, clocks included |
+| `make timing-reports` | the derated timing reports of the final database, one session for each mode and corner, into `build/riverain_dfe/timing/` |
 | `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make check derate scan-procedures` | the floorplan and scan check, the SDC derate check and the scan procedure check on the placed database |
 
-`build/` is where every result goes. It may be a link to a cache folder, and `make` rebuilds everything in it from committed files.
+`build/` is where every result goes. It may be a link to a cache folder, and `make` rebuilds everything in it from committed files. Every source file that a stage reads (RTL, flow scripts, constraints, the grade set-up script) is represented by a content stamp, `build/riverain_dfe/stamps/<path>.sha256`, which make checks on every call and rewrites only when the file's SHA-256 changes. A fresh checkout with new file dates therefore rebuilds nothing, and a stage runs again only when the content of one of its sources, or a database it reads, has changed.
 
 ## Layout of the repository
 
