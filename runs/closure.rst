@@ -1,8 +1,8 @@
-======================================================
-Clock tree, held clock wires and the second sign-off
-======================================================
+====================================
+Clock tree again, held clock wires
+====================================
 
-Run signoff-1 left setup met and every miss in the clock tree, the ECO stage and a few electrical classes. This record covers the tree built again (cts-4), its global and detailed route, the ECO that holds the clock wires, and the sign-off run signoff-2 that followed. Tree-stage figures are estimates from placement wires. Routed figures come from extraction with the kit's rules. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Run signoff-1 left setup met and every miss in the clock tree, the ECO stage and a few electrical classes. This record covers the tree built again (cts-4), its global and detailed route (route-4), and the ECO that holds the clock wires, tried on the routed database of signoff-1. No sign-off run has followed yet. Tree-stage figures are estimates from placement wires. Routed figures come from extraction with the kit's rules. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 Tree (cts-4)
 ============

@@ -162,7 +162,7 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - +0.089
      - –
      - –
-     - Clock tree, held clock wires and the second sign-off
+     - Clock tree again, held clock wires
    * - eco-trials
      - routed database of signoff-1
      - ECO stage, seven trials of the held-wire method
@@ -174,7 +174,7 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - –
      - –
      - 0 router violations in trial 7 (held set chosen before routing)
-     - Clock tree, held clock wires and the second sign-off
+     - Clock tree again, held clock wires
    * - route-4
      - 84315ff RTL; flow of ba014fc through the tree, of 656962b for routing (``make signoff`` in a clean clone, stopped after detailed routing)
      - detailed route
@@ -186,4 +186,4 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - +0.011 func, -0.071 shift (ff)
      - 0
      - 0 router violations
-     - Clock tree, held clock wires and the second sign-off
+     - Clock tree again, held clock wires

@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Status: not signed off.** The last whole sign-off run is signoff-1: `make signoff` from a clean checkout to GDS, hand-off views and the sign-off run in both modes at every corner. Setup is met in both modes at ss, tt and ff there, and its misses are in the clock tree and the ECO stage. The clock tree has since been built again and routed in run route-4 (record "Clock tree, held clock wires and the second sign-off"), which meets the insertion, skew and clock slew limits routed, gives no trunk net a met1 or met2 guide in global routing, and still leaves 107 short trunk runs below met3 at the taps. The ECO stage now holds the clock wires as fixed metal while the router runs, and keeps its result only when extraction shows no figure worse than the routed database. That stage has routed clean in a trial on the signoff-1 database, but has not yet run to its end on the new tree, and no sign-off run has followed. Each miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The last whole sign-off run is signoff-1: `make signoff` from a clean checkout to GDS, hand-off views and the sign-off run in both modes at every corner. Setup is met in both modes at ss, tt and ff there, and its misses are in the clock tree and the ECO stage. The clock tree has since been built again and routed in run route-4 (record "Clock tree again, held clock wires"), which meets the insertion, skew and clock slew limits routed, gives no trunk net a met1 or met2 guide in global routing, and still leaves 107 short trunk runs below met3 at the taps. The ECO stage now holds the clock wires as fixed metal while the router runs, and keeps its result only when extraction shows no figure worse than the routed database. That stage has routed clean in a trial on the signoff-1 database, but has not yet run to its end on the new tree, and no sign-off run has followed. Each miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -43,7 +43,7 @@ Figures come from run signoff-1 (RTL of 84315ff, flow of 8d06cbb) unless the run
 
 Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, hand-off views and derated timing reports, and these sign-off checks on signoff-1: design, size, structure and crossings (with the configuration of commit 4ddeb29, run on their own on the signoff-1 netlist), bench, coverage, mutants, gatesim, equivalence, rtl (with `hresetn` described as an asynchronous reset, commit 26ca4c4, run on its own), placement, macros, grid, antennas, power, IR, corners, SDC, constrained, exceptions. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check and the ECO comparison's fault cases.
 
-Open, each with its figure in `signoff/pending` or in the record "Clock tree, held clock wires and the second sign-off":
+Open, each with its figure in `signoff/pending` or in the record "Clock tree again, held clock wires":
 
 - the ECO stage with held clock wires, and the route stage's antenna repair with held clock wires, run to their end on the new tree, then a whole `make signoff` from a clean checkout
 - the routing, LVS, parasitics, DRC, hold, clocks and electrical misses of signoff-1, which came from its ECO and its tree; the new tree and ECO address them but no sign-off run has measured them yet
