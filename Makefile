@@ -54,15 +54,15 @@ ci-flow: place
 	$(MAKE) check derate derate-fault scan-procedures
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(JOBS)
 
-ci: model-test xcheck eco-compare-faults ci-signoff ci-flow
-	@echo "make ci: model tests, X-check, ECO comparison faults, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
-	@echo "ci: 6 passed, 0 failed"
+ci: model-test xcheck eco-compare-faults views-read-fault ci-signoff ci-flow
+	@echo "make ci: model tests, X-check, ECO comparison faults, views read faults, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
+	@echo "ci: 7 passed, 0 failed"
 
 # SIGN-OFF
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 # Every own check runs even when an earlier one fails, and so does the
 # sign-off run; the target fails if any of them failed.
-OWN_CHECKS = clock-report check derate xcheck scan-sim scan-procedures
+OWN_CHECKS = clock-report check derate xcheck scan-sim scan-procedures views-read
 signoff: finish views timing-reports
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -73,6 +73,7 @@ signoff: finish views timing-reports
 	exit $$status
 
 handoff: finish views timing-reports
+	$(MAKE) --no-print-directory views-read
 
 clean:
 	rm -rf build/*
