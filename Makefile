@@ -54,9 +54,9 @@ ci-flow: place
 	$(MAKE) check derate derate-fault scan-procedures
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(JOBS)
 
-ci: model-test xcheck eco-compare-faults views-read-fault ci-signoff ci-flow
-	@echo "make ci: model tests, X-check, ECO comparison faults, views read faults, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
-	@echo "ci: 7 passed, 0 failed"
+ci: model-test xcheck eco-compare-faults views-read-fault trunk-spacing-fault ci-signoff ci-flow
+	@echo "make ci: model tests, X-check, ECO comparison faults, views read faults, trunk spacing faults, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
+	@echo "ci: 8 passed, 0 failed"
 
 # SIGN-OFF
 # RECORD=1 writes the run's figures to runs/signoff.csv.

@@ -6,7 +6,7 @@ VIEW_FILES = $(VIEWS)/riverain_dfe.lef \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/riverain_dfe_$(mode).sdc)
 CLOCK_DB ?= $(BUILD)/final.odb
 
-.PHONY: cts route eco finish views clock-report clock-report-fault
+.PHONY: cts route eco finish views clock-report clock-report-fault trunk-spacing-fault
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
@@ -78,11 +78,22 @@ $(VIEWS)/riverain_dfe_%.spef: $(VIEWS)/riverain_dfe_%.lib
 $(VIEWS)/riverain_dfe_%.sdc: $(BUILD)/final.gds $(call stamps,flow/views.tcl constraints/%.sdc)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
 
-# The clock check runs at both corners and fails on either. Its fault case
-# is the placed database, whose clocks have no tree.
+# The clock check runs at both corners, followed by the trunk spacing check.
+# Each runs even when an earlier one has failed, and the target fails on any.
+# The clock check's fault case is the placed database, whose clocks have no
+# tree.
 clock-report: $(CLOCK_DB)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) flow/clock_report.tcl
-	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) flow/clock_report.tcl
+	status=0; \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) flow/clock_report.tcl || status=1; \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) flow/clock_report.tcl || status=1; \
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) flow/trunk_spacing.tcl || status=1; \
+	exit $$status
 
 clock-report-fault: $(BUILD)/place.odb
 	! CLOCK_DB=$(BUILD)/place.odb CLOCK_CORNER=slow $(OPENROAD) flow/clock_report.tcl
+
+# The spacing check's fault cases are small blocks read from DEF, each with
+# one shape of another net closer to a trunk wire than the rule allows, and
+# one with no trunk wire at the rule's width. The good block must pass.
+trunk-spacing-fault: $(KIT)/stamp
+	bash tests/trunk_spacing/faults.sh $(BUILD)/faults/trunk_spacing
