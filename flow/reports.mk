@@ -4,7 +4,7 @@ TIMING_MODES = func shift
 TIMING_REPORTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING)/$(mode)_$(corner).rpt))
 TIMING_SOURCES = flow/timing_reports.tcl flow/setup.tcl flow/block.tcl flow/names.tcl grade3/grade3.tcl
 
-.PHONY: timing-reports timing-reports-fault
+.PHONY: timing-reports timing-reports-fault timing-excerpt
 
 # DERATED TIMING REPORTS
 # One session for each mode and corner, on the final database with the
@@ -20,6 +20,11 @@ $(TIMING)/func_%.rpt: $(BUILD)/final.odb $(BUILD)/views/riverain_dfe_%.spef $(KI
 
 $(TIMING)/shift_%.rpt: $(BUILD)/final.odb $(BUILD)/views/riverain_dfe_%.spef $(KIT)/stamp $(call stamps,$(TIMING_SOURCES) constraints/shift.sdc)
 	$(call timing_session,shift)
+
+# EXCERPT FOR THE RECORD
+# RUN names the run; the excerpt goes to runs/ with the record.
+timing-excerpt: $(TIMING_REPORTS)
+	python3 flow/timing_excerpt.py $(TIMING) --run $(RUN) > runs/timing_$(RUN).txt
 
 # FAULT CASES
 # A corner without its SPEF, and the functional SDC without its derates.

@@ -58,14 +58,15 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, the ECO comparison on good and bad summaries, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check, the SDC derate check with its fault case, the scan procedure check and `signoff run --early` on the placed database |
+| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, the ECO comparison on good and bad summaries, the views read and the trunk spacing check on small fault blocks, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check, the SDC derate check with its fault case, the scan procedure check and `signoff run --early` on the placed database |
 | `make bench` | the ten top-level bench runs; `make bench-faults` the planted bench faults |
 | `make units` | every unit bench against the model |
 | `make model` | regenerates the numeric package and the test vectors from the model |
 | `make synth floorplan pdn place` | the flow stages, each saving a database under `build/riverain_dfe/` |
 | `make cts route eco finish views` | the back-end stages: clock tree, routing, ECO, fill and GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, SDC for each mode), each written in a session of its own. The ECO's result is kept only when extraction shows no figure worse than the routed database's in either mode, clocks included |
 | `make timing-reports` | the derated timing reports of the final database, one session for each mode and corner, into `build/riverain_dfe/timing/` |
-| `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
+| `make views-read` | the hand-off views read as a parent would: the abstract placed in a top floorplan and its pins against the integration notes' pin table, the GDS against the abstract, and each corner's timing model against the port budgets of the functional SDC, into `build/riverain_dfe/views_read/` |
+| `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff with the trunk spacing check, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check, views read) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make check derate scan-procedures` | the floorplan and scan check, the SDC derate check and the scan procedure check on the placed database |
 
 `build/` is where every result goes. It may be a link to a cache folder, and `make` rebuilds everything in it from committed files. Every source file that a stage reads (RTL, flow scripts, constraints, the grade set-up script) is represented by a content stamp, `build/riverain_dfe/stamps/<path>.sha256`, which make checks on every call and rewrites only when the file's SHA-256 changes. A fresh checkout with new file dates therefore rebuilds nothing, and a stage runs again only when the content of one of its sources, or a database it reads, has changed.
