@@ -18,9 +18,15 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamps,flow/cts.tcl flow/clock_tree.
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep -h '^[a-z_]*:' $(BUILD)/cts_clock.txt
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl flow/held_wires.tcl)
+$(BUILD)/route_drt.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	grep -h 'worst slack\|tns\|violations' $(BUILD)/route.log | tail -6
+
+# Diodes that the detailed routes still need are placed and routed in a
+# stage of their own, with the clock wires held.
+$(BUILD)/route.odb: $(BUILD)/route_drt.odb $(call stamps,flow/antenna.tcl flow/held_wires.tcl)
+	$(OPENROAD) flow/antenna.tcl > $(BUILD)/antenna.log 2>&1 || (tail -20 $(BUILD)/antenna.log; exit 1)
+	grep -h '^antenna:' $(BUILD)/antenna.log
 
 # Extraction and its timing report run in a session of their own for each
 # routed stage.

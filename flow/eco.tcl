@@ -19,6 +19,13 @@ read_sdc constraints/func.sdc
 set_dont_use {*__probe* *__lpflow* *__clkbuf* *__clkinv* *__clkdly* *__dlymetal* *__edf* *__sedf*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The same adjustments as the global route of the route stage. Without
+# them the incremental routes below stop in GRT-0232.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
 # PARASITICS
 # The routed database's extraction comes from a session of its own.
 foreach corner {slow typical fast} {
@@ -179,9 +186,12 @@ proc router_violations {report} {
     return $count
 }
 
-# Rerouted nets can break antenna rules again.
+# Rerouted nets can break antenna rules again. Each round repairs once,
+# as the global router asks when it reads detailed routes, and gives back
+# the trunk rule that its incremental route may drop (GRT-0273).
 for {set round 0} {$round < 3 && [check_antennas -report_file $build/eco_antennas.txt]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 1
+    puts "eco: antenna round [expr {$round + 1}], [grade3::assign_trunks] trunk nets on the rule"
     detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set changed [release_wires $held]
