@@ -145,10 +145,27 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $touched nets unrouted for the patch"
+
+# CLOCK NETS AT CHANGED CELLS
+# A clock wire on li1 or met1 over the pin of a new or moved cell would
+# leave the router no way to that pin, so such a clock net cannot be held.
+# Left with its old wire and guides, the first one rerouted stopped the
+# router (DRT-0206, a pin not reached). It is routed again from the global
+# route instead, named here, and the comparison with the routed database
+# judges every clock figure.
+set free [nets_over_cells $clock_nets $changed_cells 0.5]
+puts "eco: [llength $free] clock nets pass over or reach a changed cell and are routed again: $free"
+foreach name $free {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+puts "eco: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
 set lost {}
 foreach net $clock_nets {
-    if {[$net getWire] eq "NULL"} {
+    if {[$net getName] ni $free && [$net getWire] eq "NULL"} {
         lappend lost [$net getName]
     }
 }
@@ -162,14 +179,9 @@ unset_dont_touch [get_nets [lmap net $clock_nets {$net getName}]]
 unset_dont_touch [get_cells $tree_cells]
 
 # REROUTE WITH THE CLOCK HELD
-# A clock wire on li1 or met1 over the pin of a new or resized cell would
-# leave the router no way to that pin, so such clock nets are not held
-# and may be rerouted. They are named here, and the comparison with the
-# routed database judges every clock figure. The set is chosen before
-# the router runs, since a net taken out of the held set between two
-# router runs in one session has no pin access in the second.
-set free [nets_over_cells $clock_nets $changed_cells 0.5]
-puts "eco: [llength $free] clock nets pass over or reach a changed cell and are not held: $free"
+# The held set is chosen before the router runs, since a net taken out of
+# it between two router runs in one session has no pin access in the
+# second.
 set held_nets [lmap net $clock_nets {expr {[$net getName] in $free ? [continue] : $net}}]
 write_def $build/eco_held.def
 set patches [wire_patches $build/eco_held.def [lmap net $held_nets {$net getName}]]
