@@ -2,7 +2,7 @@
 Clock tree again, held clock wires
 ====================================
 
-Run signoff-1 left setup met and every miss in the clock tree, the ECO stage and a few electrical classes. This record covers the tree built again (cts-4), its global and detailed route (route-4), and the ECO that holds the clock wires, tried on the routed database of signoff-1. No sign-off run has followed yet. Tree-stage figures are estimates from placement wires. Routed figures come from extraction with the kit's rules. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Run signoff-1 left setup met and every miss in the clock tree, the ECO stage and a few electrical classes. This record covers the tree built again (cts-4), its global and detailed route (route-4), the ECO that holds the clock wires, tried on the routed database of signoff-1, and the third attempts at the tree's skew (cts-5) and at the trunk layers. The sign-off run that followed is signoff-2, in a record of its own. Tree-stage figures are estimates from placement wires. Routed figures come from extraction with the kit's rules. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 Tree (cts-4)
 ============
@@ -104,7 +104,99 @@ trial  what stopped it                                                 fix
                                                                        nets are no longer dont_touch once the repair is done
 =====  ==============================================================  ==========================================================================
 
-The route stage's antenna repair after detailed routing chooses its held set the same way, around the diodes it adds. Neither the ECO with the last change nor that antenna repair has yet run to its end on a database of the new tree. A continuation by hand of route-4's antenna repair in a session of its own, from the database after detailed routing, found 468 antenna violations and placed 1,738 diodes, then stopped in the global router (``GRT-0232``, congestion too high), since that session had none of the route stage's layer adjustments. The route stage itself runs its antenna repair in the session of its global route.
+The route stage's antenna repair after detailed routing chooses its held set the same way, around the diodes it adds. Neither the ECO with the last change nor that antenna repair has yet run to its end on a database of the new tree. A continuation by hand of route-4's antenna repair in a session of its own, from the database after detailed routing, found 468 antenna violations and placed 1,738 diodes, then stopped in the global router (``GRT-0232``, congestion too high). We took the missing layer adjustments of that session for the cause, but run signoff-2 stopped the same way inside the route stage, in the fourth round of the repair, so the later rounds are the cause. Both have since run to their end in run signoff-2 (record "Second sign-off run"), after the fixes that record gives.
+
+Finer balancing (trial cts-5)
+=============================
+
+The routed tree of route-4 came out 0.112 ns later than its placement estimate on average over the taps, and the delay did not move evenly: whole groups shifted together, up to +0.24 ns. We compared, stage by stage, the tree-stage database of cts-4 under its placement estimate with the database after detailed routing under the kit's extraction (ss, aged, 428 ``clk_dsp`` taps):
+
+======================================  ==============  ================
+segment of the path to a tap's sinks    routed - est.   spread (1 sigma)
+======================================  ==============  ================
+port to second-level inverter input     -0.016 ns       0.031 ns
+second-level input to group head input  +0.075 ns       0.032 ns
+group head input to tap input           +0.036 ns       0.025 ns
+tap input to sinks                      +0.016 ns       0.012 ns
+======================================  ==============  ================
+
+The wire delays of the nets barely change (at most +0.027 ns on one net, +0.037 ns at one SRAM pin on a leaf net). The change is in the cells, which see more load than the estimate gave them: second-level inverters +0.049 ns on average (up to +0.099 ns on ``clk_dsp_second_5``), gated group buffers +0.030 ns (up to +0.090 ns), group buffers and taps +0.015 ns. Extraction gave the trunk nets 1.19 times the estimated capacitance (second level 1.03 to 1.46 by net, gated group nets 1.27, group nets 1.14) and the leaf nets 1.34 times. Routed trunk nets are 1.10 times their Steiner length on average (up to 1.43 times, ``clk_dsp_second_5`` 1,303 um estimated and 1,867 um routed), at 0.167 fF per routed um against the 0.155 fF assumed. Per tap, the late shift follows the extra trunk capacitance on its path (correlation 0.85, about 1.5 ns per pF). The other candidates are small. Group nets have 5% of their length on met1 and met2, gate output nets are 12 to 98 um long, and nets that span an SRAM detour more (1.15 against 1.09 times) but at a lower capacitance per um, so their box over a macro does not predict the shift.
+
+A uniform figure per um corrects the mean but not the spread between groups:
+
+===================================  ===============  ===================
+trunk / leaf figure (fF per um)      routed - est.    spread over taps
+===================================  ===============  ===================
+0.155 / 0.136 (met2), cts-4          +0.112 ns        0.056 ns
+0.155 / 0.182                        +0.104 ns        0.055 ns
+0.170 / 0.182                        +0.003 ns        0.054 ns
+0.184 / 0.182                        -0.091 ns        0.059 ns
+===================================  ===============  ===================
+
+Trial cts-5 estimated trunk nets at 0.170 fF per um and leaf nets at 0.182 fF per um, a figure fitted to route-4's mean arrival (the plain ratio of extracted to estimated capacitance gives 0.184). Under these figures cts-4 reads 3.774 ns of insertion and 0.321 ns of skew at the tree (routed 3.833 and 0.458 ns), and the per-tap difference to the routed arrival still ranges from -0.157 to +0.134 ns. That range comes from routing, net by net, so balancing at the tree cannot remove it.
+
+In the trial, after the clkbuf_2 stages, each tap could take clkbuf_8 or clkbuf_4 and each stage or group buffer above it another strength, one step at a time on the earliest or latest tap, kept only when the whole clock's spread narrows. A weaker tap is slower on a full leaf but faster on a light one. Clock pins under a weaker tap must stay below 0.40 ns at ss and 0.12 ns at tt, and a changed trunk net below 0.40 ns at ss. Most taps have little range inside those limits, so the steps end early.
+
+==========================================  =================  =================
+figure (tree stage, ss aged unless noted)   cts-4              cts-5
+==========================================  =================  =================
+trunk / leaf wire figure (fF per um)        0.155 / 0.136      0.170 / 0.182
+clk_dsp insertion / skew                    3.626 / 0.245 ns   3.773 / 0.245 ns
+clk_dsp insertion / skew, ff                not read           1.569 / 0.198 ns
+hclk insertion / skew                       3.618 / 0.231 ns   3.711 / 0.054 ns
+worst clock net slew                        0.452 ns           0.482 ns
+clock pin slew at tt, worst                 not read           0.176 ns
+taps, clkbuf_16 / 8 / 4                     441 / 0 / 0        438 / 1 / 2
+delay stages, clkbuf_2 / 4 / 8              397 / 0 / 0        400 / 1 / 1
+setup / hold after repair                   +0.022 / +0.089    +0.018 / +0.089
+==========================================  =================  =================
+
+The two columns rest on different wire figures, so the insertion of cts-5 is not later in fact: cts-4 under the new figures reads 3.774 ns and 0.321 ns. The balancing stages alone left cts-5 at 0.262 ns of ``clk_dsp`` skew, and the steps took it to 0.240 ns, then 0.245 ns after repair and legalization. Of the six steps, four went to ``hclk`` (two clkbuf_4 taps, one clkbuf_4 and one clkbuf_8 stage) and two to ``clk_dsp`` (one clkbuf_8 tap and one clkbuf_8 group buffer). The clock report passes at ss and ff on the tree. Its ss insertion of 3.773 ns is over the 3.5 ns target, set by the taps under the solver's gate.
+
+Clock pin slew at tt was read from the tree-stage estimate with the leaf figure. Three SRAM clock pins (the worst ``u_buf_b0/u_macro/clk1``, 0.176 ns) are over the 150 ps limit, on the leaf nets they are hung on. The same three pins are over on cts-4 under the new leaf figure, and the strength steps leave those taps alone because no strength keeps their pins under the limit. Every register clock pin is under it (99% of all pins below 0.105 ns).
+
+The trial ran on a copy of the flow in a folder of its own, from the placed database of signoff-2, and its changes to the tree scripts were not taken into the flow. Not run: global and detailed routing of cts-5 (a global route was started and stopped after 27 minutes in pin access), extraction and the clock report on a routed cts-5, so its routed skew is not known. On route-4 the routed arrival of a tap differed from the estimate under the new figures by -0.157 to +0.134 ns, a range larger than the 0.25 ns target.
+
+Trunk runs below met3 (third attempt)
+=====================================
+
+Route-4 left 107 trunk runs over 5 um below met3, though global routing gave no trunk net a met1 or met2 guide outside the gcells of its pins. We read the routed database of route-4 run by run (112 runs on 71 nets before extraction splits them, 107 after) and tried to route the trunk nets again on it.
+
+The detailed router treats a guide as a cost, not a limit. A wire outside its guide costs twice its length, and a via stack from met1 to met3 and back costs about as much as 9 um of wire, so two pins in neighbouring gcells whose guides both hold met1 and met2 are joined below met3 whenever the gap is under about 9 um. The layer range of ``set_routing_layers -clock`` reaches the global router only, and ``grade3_trunk`` has no met1 or met2 width, so below met3 a trunk wire is an ordinary one. The router prints no message for such a run. The runs fall into three classes:
+
+=================================  =====  ===============================================================================
+class                              runs   cause
+=================================  =====  ===============================================================================
+cluster at a clock gate            14     the ten gated group buffers of a gate stand side by side, 14 um apart, and the
+                                          router joins neighbouring pins on met1 (``solver_clk`` has no met3 at all)
+access in the pin gcell            49     the pin gcell is 6.9 um wide, over the 5 um allowance, and the 0.6 um wire at
+                                          0.6 um spacing cannot take the met3 tracks next to the power via pads (0.55 um
+                                          away, every 5.44 um along each strap), so met2 climbs to a usable track
+leaving the guide                  49     every met3 track at the pin is taken by signal wires, or the wide wire cannot pass
+                                          a strap's via stack (``clk_dsp_gated_group_183``, 31.7 um on met1 under eight
+                                          ``u_feedback`` nets; ``clk_dsp_second_6``, 11.7 um on met2 at a vssd1 stack)
+=================================  =====  ===============================================================================
+
+Trials on a copy of the routed database, one router run at a time on 4 threads:
+
+============================================================  ==========================================================================
+trial                                                         result
+============================================================  ==========================================================================
+reroute the 71 nets alone, with and without a new             stopped in the first iteration on ``DRT-1231`` (no access point at
+pin access                                                    ``u_solver/u_seq/stage[1]$_DFFE_PN0P_/RESET_B``)
+the trunk nets without their met1 and met2 guides             ``DRT-0218`` on every trunk net, since the router needs a guide from the
+                                                              pin up to met3
+the 1,045 signal nets with met3 within 3.45 um of a trunk     the same ``DRT-1231`` stop
+pin unrouted as well
+trunk nets alone on met3 and met4, every other net held       no run below met3, but 1,631 violations fell only to 771 in six iterations,
+                                                              stopped
+two passes: the trunk nets with the 1,045 nets set aside,     first pass: no run over 5 um below met3 on the 71 nets, 32 violations
+then those nets                                               left after eight iterations; the second pass stopped on ``DRT-0218``
+                                                              for over 1,000 nets, and after a new pin access on 15 nets whose access
+                                                              points fell outside their guides
+============================================================  ==========================================================================
+
+So the trunks do route on met3 and met4 only when they are routed before the signal nets around them, but no trial on a routed database got the signal nets back. The count stays at 107 (route-4), and the class stays in the pending list with three attempts: signoff-1's tree (133 before its ECO), the tree of cts-4 with trunk nets that drive only clock cells (107 at route-4), and this reroute. Not tried, and the next step: routing the trunk nets first in the route stage, before any signal net, giving ``grade3_trunk`` a met1 and met2 width and spacing, and spacing the group buffers at a gate at least three gcells apart. The last would take the five gate nets from 309 to 642 um of wire, about +20 fF on ``solver_clk``, which sits on the latest clock path. It was estimated, not placed or timed.
 
 Scan port budgets in the flow
 =============================
@@ -114,8 +206,4 @@ The flow reads the functional SDC with the scan enable free, so that shift paths
 Open
 ====
 
-- The ECO and the route stage's antenna repair with the held set chosen beforehand, on route-4, then the comparison with the routed database and a whole ``make signoff`` from a clean checkout (the next run).
-- Trunk runs below met3 (107), at the taps of group nets. The detailed router leaves the guides there. Not yet tried: a larger access allowance with its reason, or guides held to met3 at the tap end.
-- Insertion (3.833 ns) and skew (0.458 ns) targets. The gated branch has one stage more than the free ones, and the free branches carry balancing stages to match.
-- Diode-loaded nets over the data slew limit. The ECO's slew repair with margin has not yet run on this tree.
-- The clock report reads the routed width of every trunk wire, but not its spacing to other nets.
+Run signoff-2 (record "Second sign-off run") followed, with the ECO and the antenna repair run to their end. What stays open after it is listed there and in the sign-off pending list.

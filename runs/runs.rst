@@ -187,3 +187,39 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 router violations
      - Clock tree again, held clock wires
+   * - cts-5
+     - 84315ff RTL; tree scripts of a trial copy on the placed database of signoff-2 (not taken into the flow)
+     - clock tree (estimate)
+     - 1
+     - 57,813
+     - –
+     - +0.018 (tree stage)
+     - –
+     - +0.089
+     - –
+     - –
+     - Clock tree again, held clock wires
+   * - trunk-reroute
+     - routed database of route-4
+     - detailed route of the trunk nets, five trials
+     - 1
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - no trial routed clean
+     - Clock tree again, held clock wires
+   * - signoff-2
+     - 84315ff RTL; flow of e3adc12 (``make signoff RECORD=1`` in a clean clone of e27202c, updated three times, each before the stage that had stopped)
+     - sign-off, release 1.0
+     - 1
+     - 57,813
+     - 475,651
+     - +0.039 (sign-off)
+     - 0
+     - +0.046 (ff)
+     - 0
+     - 10 minimum-area markers on 3 open clock nets
+     - Second sign-off run
