@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Release 1.0, not signed off.** Release 1.0 is the commit that records run signoff-2: `make signoff RECORD=1` from a clean checkout, with the flow of commit e3adc12 (record "Second sign-off run"). Its sign-off verdict was SIGNOFF FAIL. Timing is met in both modes at ss, tt and ff, and the design, bench, coverage, mutants, gate-level, equivalence, placement, grid, IR, power, SDC and clocks checks pass. The misses are in the clock trunk wires and a few nets around them: 3 clock nets left open by the route stage's antenna repair, which routing, DRC (10 minimum-area markers on them), parasitics and LVS report, 5 nets over the antenna rule, 72 data pins over the slew limit at ss, and trunk wires below met3 or closer to other nets than their rule. The sign-off command reported two pending rows as stale (slack and clocks now pass) and the antenna miss as not pending; the pending list has been brought up to date since, and each miss stands there with its figure and cause.
+**Release 1.0, not signed off.** Release 1.0 is commit ec6e9c8 (tag v1.0), the commit that records run signoff-2: `make signoff RECORD=1` from a clean checkout, with the flow of commit e3adc12 (record "Second sign-off run"). Its sign-off verdict was SIGNOFF FAIL. Timing is met in both modes at ss, tt and ff, and the design, bench, coverage, mutants, gate-level, equivalence, placement, grid, IR, power, SDC and clocks checks pass. The misses are in the clock trunk wires and a few nets around them: 3 clock nets left open by the route stage's antenna repair, which routing, DRC (10 minimum-area markers on them), parasitics and LVS report, 5 nets over the antenna rule, 72 data pins over the slew limit at ss, and trunk wires below met3 or closer to other nets than their rule. The sign-off command reported two pending rows as stale (slack and clocks now pass) and the antenna miss as not pending; the pending list has been brought up to date since, and each miss stands there with its figure and cause.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
