@@ -44,11 +44,11 @@ Figures come from run signoff-2 (RTL of 84315ff, flow of e3adc12) unless the row
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports, the integration notes, and these sign-off checks in signoff-2: design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack and clocks. The project's own checks pass in signoff-2 except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, and the fault cases of each own check in CI.
+Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports, the integration notes, and these sign-off checks in signoff-2: design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack and clocks. The project's own checks pass in signoff-2 except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, and the fault cases that CI runs.
 
 Open, each with its figure and cause in `signoff/pending` and the record "Second sign-off run":
 
-- 3 clock nets left open by the route stage's antenna repair, which let the router take 138 clock nets again with their old wires (routing, parasitics, LVS). The ECO's way, routing such nets again from the global route, is the next step for the route stage too.
+- 3 clock nets left open by the route stage's antenna repair, which let the router take 138 clock nets again with their old wires (routing, DRC, parasitics, LVS). The ECO's way, routing such nets again from the global route, is the next step for the route stage too.
 - 5 nets over the antenna rule: 2 SRAM address nets, and 3 second-level clock nets that the ECO held and so did not repair
 - 72 data pins over the 1.0 ns slew limit at ss, after the ECO's antenna rounds added 266 diodes behind its slew repair
 - trunk runs below met3 (167; best 107 in route-4) and the plan's insertion (3.5 ns) and skew (0.25 ns) targets, each after three attempts; the next steps are routing the trunk nets before the signal nets, and spacing the group buffers at a gate
