@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/held_wires.tcl
+source flow/diodes.tcl
 
 # The reroute runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
@@ -18,11 +19,11 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # DIODES
-# One round of repair only, as the global router asks when it reads
+# One round of the global router's repair only, as it asks when it reads
 # detailed routes. Further rounds reroute the diode nets globally again and
 # stopped in GRT-0232 in the first run of this stage. The incremental route
 # may also drop the trunk rule of a congested net (GRT-0273), so the rule
-# is given back before the detailed router runs.
+# is given back afterwards.
 set violations [check_antennas -report_file $build/route_antennas_drt.txt]
 puts "antenna: $violations nets over the antenna rule after detailed routing"
 if {$violations} {
@@ -37,20 +38,15 @@ if {$violations} {
             lappend diodes $inst
         }
     }
-    set lost_rule {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
-            lappend lost_rule [$net getName]
-        }
-    }
-    set trunks [grade3::assign_trunks]
-    puts "antenna: [llength $diodes] diodes added; $trunks trunk nets on the rule, clock nets without a rule before: [llength $lost_rule]"
+    puts "antenna: [llength $diodes] diodes added; [grade3::assign_trunks] trunk nets on the rule"
     puts [format "time: diodes placed at %d s" [expr {[clock seconds] - $start}]]
 
-    # HELD CLOCK WIRES
+    # CLOCK NETS AT THE DIODES
     # A clock net that gets a diode, or whose wire on li1 or met1 passes
-    # over a new diode's pin, is not held, since the router could not reach
-    # that pin. The set is chosen before the router runs.
+    # over a new diode's pin, cannot be held, since the router could not
+    # reach that pin. Left with its old wire, such a net ended open in
+    # three places after the router reported no violation. Its wire is
+    # destroyed and it is routed again from the global route.
     set clock_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK"} {
@@ -58,20 +54,78 @@ if {$violations} {
         }
     }
     set free [nets_over_cells $clock_nets $diodes 0.5]
-    puts "antenna: [llength $free] clock nets at the diodes are not held: $free"
+    puts "antenna: [llength $free] clock nets at the diodes are routed again: $free"
+    global_route -start_incremental
+    foreach name $free {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build/antenna_congestion.rpt
+    puts "antenna: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
+    set lost {}
+    foreach net $clock_nets {
+        if {[$net getName] ni $free && [$net getWire] eq "NULL"} {
+            lappend lost [$net getName]
+        }
+    }
+    # A clock net that the incremental route took up (clk_dsp_tap_139_net
+    # in a trial of the ECO with slew sizing) has new guides and is routed again
+    # like the nets above.
+    puts "antenna: [llength $lost] more clock nets taken up by the incremental global route are routed again: $lost"
+    lappend free {*}$lost
+
+    # HELD CLOCK WIRES
+    # The held set is chosen before the router runs, since a net taken out
+    # of it between two router runs in one session has no pin access in the
+    # second.
     set held_nets [lmap net $clock_nets {expr {[$net getName] in $free ? [continue] : $net}}]
     write_def $build/route_held.def
     set patches [wire_patches $build/route_held.def [lmap net $held_nets {$net getName}]]
     set held [hold_wires $held_nets $patches]
-    puts "antenna: [dict size $held] clock nets held, with [llength [concat {*}[dict values $patches]]] patches"
-    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set keep [keep_out $held]
+    puts "antenna: [dict size $held] clock nets held, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
+    detailed_route -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+    puts [format "time: diodes routed at %d s" [expr {[clock seconds] - $start}]]
+
+    # PINS LEFT OVER THE RULE
+    # Mostly nets that had a diode already, which the repair above passes
+    # over. Each pin gets a diode of its own, and the net is routed again.
+    for {set round 1} {$round <= 2} {incr round} {
+        set violations [check_antennas -report_file $build/route_antennas_$round.txt]
+        if {!$violations} break
+        remove_keep_out $keep
+        set added [pin_diode_round $build/route_antennas_$round.txt $held $build/antenna_congestion.rpt]
+        set keep [keep_out $held]
+        puts "antenna: round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
+        detailed_route -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+
+    remove_keep_out $keep
     set changed [release_wires $held]
     if {[llength $changed]} {
         error "antenna: [llength $changed] clock nets changed while held: [lrange $changed 0 9]"
     }
-    puts [format "time: diodes routed at %d s" [expr {[clock seconds] - $start}]]
+    check_placement -verbose
+
+    # CHECKS
+    set router [router_violations $build/antenna_drc.rpt]
+    set open_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend open_nets [$net getName]
+        }
+    }
+    puts "antenna: $router router violations, [llength $open_nets] unrouted nets"
+    if {$router || [llength $open_nets]} {
+        error "antenna: routing not clean: $router violations, unrouted [lrange $open_nets 0 9]"
+    }
     set violations [check_antennas -report_file $build/route_antennas.txt]
     puts "antenna: $violations nets over the antenna rule after the reroute"
+    puts [format "time: antenna stage done at %d s" [expr {[clock seconds] - $start}]]
 }
 
 report_design_area

@@ -24,7 +24,7 @@ $(BUILD)/route_drt.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
 
 # Diodes that the detailed routes still need are placed and routed in a
 # stage of their own, with the clock wires held.
-$(BUILD)/route.odb: $(BUILD)/route_drt.odb $(call stamps,flow/antenna.tcl flow/held_wires.tcl)
+$(BUILD)/route.odb: $(BUILD)/route_drt.odb $(call stamps,flow/antenna.tcl flow/held_wires.tcl flow/diodes.tcl)
 	$(OPENROAD) flow/antenna.tcl > $(BUILD)/antenna.log 2>&1 || (tail -20 $(BUILD)/antenna.log; exit 1)
 	grep -h '^antenna:' $(BUILD)/antenna.log
 
@@ -37,7 +37,7 @@ $(BUILD)/%_slow.spef: $(BUILD)/%.odb $(call stamps,flow/extract.tcl flow/names.t
 # The ECO patches the routed database with the clock wires held, and its
 # result becomes eco.odb only when extraction shows no figure worse than
 # the routed database's, in either mode at any corner, clocks included.
-$(BUILD)/eco_patched.odb: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(call stamps,flow/eco.tcl flow/held_wires.tcl)
+$(BUILD)/eco_patched.odb: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(call stamps,flow/eco.tcl flow/held_wires.tcl flow/diodes.tcl)
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 	grep -h '^eco:' $(BUILD)/eco.log
 

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/names.tcl
 source flow/held_wires.tcl
+source flow/diodes.tcl
 
 # The reroute runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
@@ -75,7 +76,8 @@ dict for {name cell} $clock_cells {
 }
 set_dont_touch [get_nets [lmap net $clock_nets {$net getName}]]
 set_dont_touch [get_cells $tree_cells]
-set_dont_use {*__probe* *__lpflow* *__clkbuf* *__clkinv* *__clkdly* *__dlymetal* *__edf* *__sedf* *__df* *__sdf* *__dl*}
+set dont_use {*__probe* *__lpflow* *__clkbuf* *__clkinv* *__clkdly* *__dlymetal* *__edf* *__sedf* *__df* *__sdf* *__dl*}
+set_dont_use $dont_use
 puts "eco: [llength $clock_nets] clock nets, [llength $tree_cells] tree cells held, [dict size $clock_cells] cells on clock nets watched"
 
 # REPAIR
@@ -88,6 +90,79 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
+
+# SLEW FROM THE ROUTED EXTRACTION
+# repair_design judges the nets that it repairs without wire parasitics
+# here (EST-0027), and it left buf_1 drivers of routed 60 fF nets at
+# 1.12 ns. Drivers of nets over 80% of the data limit by the extraction are
+# sized up one step a round. Registers are dont_use, and nets driven by
+# registers, macros, ports or cells on a clock net are only counted.
+proc slow_drivers {limit file} {
+    global clock_cells
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators > $file
+    set_max_transition $grade3::data_transition [current_design]
+    set drivers {}
+    set others {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} continue
+        set slash [string last / $pin]
+        if {$slash < 0} {
+            dict set others $pin 1
+            continue
+        }
+        set inst [find_object Inst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+            || [dict exists $clock_cells [$driver getName]]} {
+            dict set others [$net getName] 1
+        } else {
+            dict set drivers [$driver getName] $driver
+        }
+    }
+    close $channel
+    return [list [dict values $drivers] [dict keys $others]]
+}
+
+proc size_up {inst dont_use} {
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> base size]} {
+        return 0
+    }
+    foreach step {1 2 3 4 6 8 12 16} {
+        if {$step <= $size} continue
+        set name $base$step
+        set barred 0
+        foreach pattern $dont_use {
+            set barred [expr {$barred || [string match $pattern $name]}]
+        }
+        if {$barred} continue
+        set master [[ord::get_db] findMaster $name]
+        if {$master ne "NULL"} {
+            $inst swapMaster $master
+            return 1
+        }
+    }
+    return 0
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [slow_drivers [expr {0.8 * $grade3::data_transition}] $build/eco_slew_$round.txt] drivers others
+    set sized 0
+    foreach inst $drivers {
+        incr sized [size_up $inst $dont_use]
+    }
+    puts "eco: slew round $round, [llength $drivers] drivers over 80% of the limit, $sized sized up, [llength $others] nets with a register, macro or port driver"
+    if {!$sized} break
+}
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
 
@@ -169,9 +244,11 @@ foreach net $clock_nets {
         lappend lost [$net getName]
     }
 }
-if {[llength $lost]} {
-    error "eco: [llength $lost] clock nets lost their wires in the incremental global route: [lrange $lost 0 9]"
-}
+# A clock net that the incremental route took up (clk_dsp_tap_139_net
+# in a trial of the ECO with slew sizing) has new guides and is routed again
+# like the nets above.
+puts "eco: [llength $lost] more clock nets taken up by the incremental global route are routed again: $lost"
+lappend free {*}$lost
 
 # The repair is done, and antenna repair below may have to give a clock
 # net that is not held a diode.
@@ -186,33 +263,35 @@ set held_nets [lmap net $clock_nets {expr {[$net getName] in $free ? [continue] 
 write_def $build/eco_held.def
 set patches [wire_patches $build/eco_held.def [lmap net $held_nets {$net getName}]]
 set held [hold_wires $held_nets $patches]
-puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches"
+set keep [keep_out $held]
+puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-proc router_violations {report} {
-    set count 0
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[string match "*violation type:*" $line]} {
-            incr count
-        }
+# Rerouted nets can break antenna rules again. The first round is the
+# global router's repair, once, as it asks when it reads detailed routes,
+# and the trunk rule that its incremental route may drop (GRT-0273) is
+# given back. It passes over nets that have a diode already, so later
+# rounds give each pin still over the rule a diode of its own.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $build/eco_antennas.txt]
+    if {!$violations} break
+    remove_keep_out $keep
+    if {$round == 1} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 1
+        set added "global router's repair"
+    } else {
+        set added [pin_diode_round $build/eco_antennas.txt $held $build/eco_congestion.rpt]
     }
-    close $channel
-    return $count
-}
-
-# Rerouted nets can break antenna rules again. Each round repairs once,
-# as the global router asks when it reads detailed routes, and gives back
-# the trunk rule that its incremental route may drop (GRT-0273).
-for {set round 0} {$round < 3 && [check_antennas -report_file $build/eco_antennas.txt]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 1
-    puts "eco: antenna round [expr {$round + 1}], [grade3::assign_trunks] trunk nets on the rule"
+    set keep [keep_out $held]
+    puts "eco: antenna round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
     detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+remove_keep_out $keep
 set changed [release_wires $held]
 if {[llength $changed]} {
     error "eco: [llength $changed] clock nets changed while held: [lrange $changed 0 9]"
 }
+check_placement -verbose
 global_connect
 
 # CHECKS

@@ -193,3 +193,39 @@ proc release_wires {held} {
     }
     return [lsort -unique $changed]
 }
+
+# A held wire is fixed metal of the default rule to the router, which then
+# routes new wires at the layer's own spacing beside a trunk. Obstructions
+# on the trunk layers, as wide as each held trunk shape plus the rule's
+# extra spacing on every side, keep new wires at the rule's spacing. They
+# must be removed before any placement, whose check fails every cell under
+# them, and before the database is written.
+proc keep_out {held} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule grade3_trunk]
+    set obstructions {}
+    dict for {name item} $held {
+        set net [$block findNet $name]
+        set net_rule [$net getNonDefaultRule]
+        if {$net_rule eq "NULL" || [$net_rule getName] ne "grade3_trunk"} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni $grade3::trunk_layers} continue
+                set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+                if {$extra <= 0} continue
+                lappend obstructions [odb::dbObstruction_create $block $layer \
+                    [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+                    [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+            }
+        }
+    }
+    return $obstructions
+}
+
+proc remove_keep_out {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
