@@ -3,26 +3,35 @@
 # in GRT-0232. Pins that still break the rule get one more diode each,
 # placed beside the pin, here.
 
-# Pins marked VIOLATED in a check_antennas report, as {net pin} pairs
+# Pins marked VIOLATED in a check_antennas report, as {net pin diodes}.
+# A diode adds 0.43 um2 of gate area, about seven times an SRAM input's,
+# so the first diode at a pin lowers its ratio most and each further one
+# less. A pin gets one diode, and one more for each half of the limit by
+# which its ratio is over, up to four.
 proc violated_pins {report} {
-    set pairs {}
+    set pins {}
     set net ""
     set pin ""
+    set ratio ""
     set channel [open $report]
     while {[gets $channel line] >= 0} {
         if {[regexp {^Net:\s+(\S+)} $line -> net]} {
             set pin ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {ratio:\s+([\d.]+)\s*$} $line -> ratio]} {
         } elseif {[string match "*(VIOLATED)*" $line]} {
-            if {$net eq "" || $pin eq ""} {
+            if {$net eq "" || $pin eq "" || ![regexp {Required ratio:\s+([\d.]+)} $line -> required] || $ratio eq ""} {
                 close $channel
-                error "diodes: a violation without its net and pin in $report"
+                error "diodes: a violation without its net, pin or ratios in $report: $line"
             }
-            lappend pairs [list $net $pin]
+            set count [expr {min(4, 1 + int(ceil(2.0 * ($ratio / max($required, 1.0) - 1.0))))}]
+            if {![dict exists $pins $net,$pin] || [lindex [dict get $pins $net,$pin] 2] < $count} {
+                dict set pins $net,$pin [list $net $pin $count]
+            }
         }
     }
     close $channel
-    return [lsort -unique $pairs]
+    return [dict values $pins]
 }
 
 # Names in the report and in the database may differ in escaped brackets.
@@ -37,14 +46,14 @@ proc find_object {kind name} {
     error "diodes: no [string tolower $kind] $name in the database"
 }
 
-# Adds a diode beside each named pin and returns the diodes. A pin on a
-# macro gets its diode just outside the macro's nearest edge.
+# Adds the diodes beside each named pin and returns them. A pin on a macro
+# gets its diodes just outside the macro's nearest edge.
 proc add_pin_diodes {pairs master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set diodes {}
     foreach pair $pairs {
-        lassign $pair net_name pin_name
+        lassign $pair net_name pin_name count
         set net [find_object Net $net_name]
         set slash [string last / $pin_name]
         set inst [find_object Inst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -64,15 +73,17 @@ proc add_pin_diodes {pairs master_name} {
                 3 {set y [expr {[$outline yMax] + $gap}]}
             }
         }
-        set index 0
-        while {[$block findInst ANTENNA_PIN_$index] ne "NULL"} {
-            incr index
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set index 0
+            while {[$block findInst ANTENNA_PIN_$index] ne "NULL"} {
+                incr index
+            }
+            set diode [odb::dbInst_create $block $master ANTENNA_PIN_$index]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            lappend diodes $diode
         }
-        set diode [odb::dbInst_create $block $master ANTENNA_PIN_$index]
-        [$diode findITerm DIODE] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        lappend diodes $diode
     }
     return $diodes
 }
