@@ -163,7 +163,10 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$sized} break
 }
 
-repair_timing -setup -repair_tns 100
+# Setup is repaired to a margin, since the reroute of the patch moves the
+# slack from the repair's own figure (+0.017 ns estimated against -0.040 ns
+# extracted on the decision loop in a trial with 935 nets rerouted).
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
 
 # Tie cells stay free as well. The route stage's diodes may stand against

@@ -223,3 +223,27 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 10 minimum-area markers on 3 open clock nets
      - Second sign-off run
+   * - antenna-trial
+     - detailed route of signoff-2; antenna stage of 52e86a0 with one diode a pin in its own rounds
+     - antenna stage, three tries
+     - 1
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 0 router violations, 4 nets over the antenna rule
+     - Third sign-off run
+   * - eco-trial
+     - routed database and extraction of signoff-2; ECO of 52e86a0 with one diode a pin in its own rounds
+     - ECO, three tries
+     - 1
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 0 router violations
+     - Third sign-off run
