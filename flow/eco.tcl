@@ -289,6 +289,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: antenna round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
     detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+puts "eco: [check_antennas -report_file $build/eco_antennas.txt] nets over the antenna rule after the last round"
 remove_keep_out $keep
 set changed [release_wires $held]
 if {[llength $changed]} {
