@@ -46,6 +46,28 @@ proc find_object {kind name} {
     error "diodes: no [string tolower $kind] $name in the database"
 }
 
+# A location for a cell of the given master at a pin, or just outside the
+# nearest edge of the pin's macro
+proc beside_pin {iterm master} {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+        set outline [$inst getBBox]
+        set gap [dbu 2.0]
+        set distances [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+            [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+        switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+            0 {set x [expr {[$outline xMin] - $gap - [$master getWidth]}]}
+            1 {set x [expr {[$outline xMax] + $gap}]}
+            2 {set y [expr {[$outline yMin] - $gap - [$master getHeight]}]}
+            3 {set y [expr {[$outline yMax] + $gap}]}
+        }
+    }
+    return [list $x $y]
+}
+
 # Adds the diodes beside each named pin and returns them. A pin on a macro
 # gets its diodes just outside the macro's nearest edge.
 proc add_pin_diodes {pairs master_name} {
@@ -58,21 +80,7 @@ proc add_pin_diodes {pairs master_name} {
         set slash [string last / $pin_name]
         set inst [find_object Inst [string range $pin_name 0 [expr {$slash - 1}]]]
         set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[[$inst getMaster] isBlock]} {
-            set outline [$inst getBBox]
-            set gap [dbu 2.0]
-            set distances [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
-                [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
-            switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
-                0 {set x [expr {[$outline xMin] - $gap - [$master getWidth]}]}
-                1 {set x [expr {[$outline xMax] + $gap}]}
-                2 {set y [expr {[$outline yMin] - $gap - [$master getHeight]}]}
-                3 {set y [expr {[$outline yMax] + $gap}]}
-            }
-        }
+        lassign [beside_pin $iterm $master] x y
         for {set copy 0} {$copy < $count} {incr copy} {
             set index 0
             while {[$block findInst ANTENNA_PIN_$index] ne "NULL"} {

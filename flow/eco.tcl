@@ -91,6 +91,30 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
 
+# ANTENNA BUFFERS
+# Diodes cannot bring the pins that the antenna stage left over the rule
+# under it. The limit rises by only about 400 for each um2 of diode, and
+# an SRAM address pin at 14,096 against 8,181 would need some 60 diodes.
+# Each such pin gets a buf_8 beside it instead, whose input has twelve
+# times the gate area of an SRAM pin (0.7425 um2), so that the long wire
+# ends on the buffer.
+set antenna_buffers 0
+foreach entry [violated_pins $build/route_antennas.txt] {
+    lassign $entry net_name pin_name
+    set slash [string last / $pin_name]
+    set inst [find_object Inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set pins [get_pins -quiet [string map {\\ {}} $pin_name]]
+    if {[llength $pins] != 1} {
+        error "eco: antenna pin $pin_name not found for its buffer"
+    }
+    lassign [beside_pin $iterm [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]] x y
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name antenna_buffer \
+        -net_name antenna_net -location [list [microns $x] [microns $y]]
+    incr antenna_buffers
+}
+puts "eco: $antenna_buffers buffers at pins that the antenna stage left over the rule"
+
 # SLEW FROM THE ROUTED EXTRACTION
 # repair_design judges the nets that it repairs without wire parasitics
 # here (EST-0027), and it left buf_1 drivers of routed 60 fF nets at
