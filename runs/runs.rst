@@ -247,3 +247,15 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - –
      - 0 router violations
      - Third sign-off run
+   * - signoff-3
+     - 84315ff RTL; flow of 62603b5 (``make signoff RECORD=1`` in a clean clone of aa7582d, updated five times, each before the stage that reads the change)
+     - sign-off
+     - 1
+     - 57,813
+     - 476,104
+     - +0.063 (sign-off)
+     - 0
+     - +0.036 (ff)
+     - 0
+     - 0 markers, 0 router violations
+     - Third sign-off run

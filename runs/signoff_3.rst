@@ -50,3 +50,80 @@ The trial ran with one diode a pin. Six of the eight pins left after the first o
 The ECO stopped twice before it ran through: on a port name in the slew list, which now counts as a port driver, and on ``clk_dsp_tap_139_net``, which the incremental global route took up after the slew sizing. On the third try it sized up 239 drivers in the first slew round and 8 in the second, with 46 drivers at their largest size and 73 nets with a register, macro or port driver left over 80%. Together with ``repair_design`` (48 resized, 59 buffers) that unrouted 935 nets for the patch, against 242 in signoff-2. 20 clock nets were routed again and 910 held with 4,590 keep-out boxes. The router ended with 0 violations. The antenna rounds left 24, 7 and 1 nets over the rule before the second, third and last router runs, and no net was unrouted. The stage took 58 minutes with other runs beside it.
 
 Extraction of the trial's patched database (``flow/extract.tcl``, ss) read 11 data pins over 1.0 ns, on two nets, against 72 in signoff-2: the net of ``wire2723``, which the global router's antenna round gave seven diodes after the slew sizing (1.11 ns), and the net of ``load_slew2724`` (1.01 ns). Setup at ss, however, read -0.040 ns on the decision loop (``u_feedback/decision_index[0]`` to ``s_coordinate[0][15]``), where the ECO's ``repair_timing`` had reported +0.017 ns, and signoff-2's ECO ended at +0.039 ns. The reroute of 935 nets moved the loop's wires. The ECO now repairs setup to a margin of 0.1 ns, and logs the nets still over the antenna rule after its last round, which the trial did not report. Neither change was tried before the run below.
+
+The run
+=======
+
+Run signoff-3 is ``make signoff RECORD=1`` in a clean clone of commit aa7582d with an empty build folder. Synthesis, placement, the tree and the route stage up to ``route_drt.odb`` ran on that commit's scripts, which are the same as signoff-2's, and gave the same figures: 278 nets over the antenna rule after detailed routing, 3.05 m of wire and 458,459 vias, 0 router violations. Detailed routing took 57 minutes here, with the trials beside it.
+
+The clone was updated while the run went on, each time before the stage that reads the changed files: to 6d0dd55 during the route stage, to 52e86a0 before the antenna stage started, and to a0a400c and b7f7da0 before the ECO. The setup margin, the antenna buffers and the final antenna log line therefore had no trial. The ECO was then stopped one minute after its start, the clone was updated to 62603b5 (antenna buffers), and make went on from the ECO. The make that was running had read the stage list before ``flow/diodes.tcl`` became a source of the antenna stage, so the new make would have run the antenna stage again for that file's stamp. The stamp was written, and the dates of ``route.odb`` and its three SPEF files were moved past it by hand. The antenna stage had run with the text of 52e86a0, which differs from the final one only in moving the placement next to a pin into ``beside_pin``.
+
+Antenna stage
+-------------
+
+The stage placed 1,519 diodes, routed 138 clock nets again from the global route (none more were taken up), and held 792 with 3,847 keep-out boxes. The router ended with 0 violations. The first own round gave 50 diodes to the 22 pins still over the rule and left 2 out, under held wires, and the second gave 13 to 5 pins. The stage ended with 0 router violations, no unrouted net and 4 nets over the rule (three SRAM address pins and one ``nand2_1`` input in ``u_lane[0]``), in 32 minutes. With the ratios of those four at 1.1 to 1.7 times the limit after up to eight diodes, diodes were given up for them and the ECO got the buffers described above.
+
+ECO
+---
+
+The ECO put a ``buf_8`` beside each of the 4 pins, sized up 240 and then 11 drivers for slew (45 at their largest size, 72 nets with a register, macro or port driver left over 80%), and repaired setup to the new margin and hold. 935 nets were unrouted for the patch, 14 clock nets were routed again (``clk_dsp_second_6_net`` among them) and 916 held with 4,769 keep-out boxes. The router ended with 0 violations. The antenna rounds found 3 and then 1 net over the rule, and after the last round none was left. No net was unrouted, the held wires came back unchanged, and the stage took 31 minutes. Its comparison with the routed database found no figure worse:
+
+==============================================  =================  =================
+figure (extracted, ss with aging unless noted)  after the diodes   after the ECO
+==============================================  =================  =================
+setup, func, ss / tt / ff                       -0.038 / +3.729 /  +0.063 / +3.742 /
+                                                +4.409 ns          +4.414 ns
+hold, func, ss / tt / ff                        +0.221 / +0.055 /  +0.253 / +0.090 /
+                                                +0.009 ns          +0.037 ns
+hold, shift, ss / tt / ff                       the same as func   the same as func
+clk_dsp insertion / skew                        3.917 / 0.527 ns   3.910 / 0.523 ns
+clk_dsp insertion / skew, ff                    1.491 / 0.211 ns   1.485 / 0.207 ns
+hclk insertion / skew                           3.767 / 0.311 ns   3.760 / 0.301 ns
+worst clock net slew (``clk_dsp_second_9/A``)   0.511 ns           0.511 ns
+trunk runs over 5 um below met3                 120 + 6 (hclk)     119 + 6 (hclk)
+data pins over 1.0 ns, func, ss                 1,021              99
+==============================================  =================  =================
+
+The data slew did not come down as in the trial (11 pins). The 99 pins lie on a few nets:
+
+- ``wire2722``, ``wire2723`` and ``load_slew2724`` are ``buf_1`` cells that the ECO's own ``repair_design`` inserted. Their nets are new, so the timer had no wire on them when the sizing read the slews. Routed, they carry 55 to 65 fF (1.02 to 1.19 ns), and ``wire2723``'s net also got seven diodes in the first antenna round.
+- ``u_solver/net756`` is driven by a ``buf_16`` (``wire764``) and carries 0.31 pF over 48 loads, most of them diodes (1.06 ns at 43 pins). It read 0.97 ns when the sizing ran, and its driver was already the largest buffer, so it was one of the 45 left.
+
+The next steps are to give ``repair_design`` estimated wires (``estimate_parasitics -placement`` ahead of it, with the extraction read back for the sizing), to size the buffers that it inserts in the same rounds, and to split nets whose driver is already the largest buffer.
+
+Own checks
+----------
+
+The trunk spacing check now passes on the final database: 0 places below the rule, the closest trunk wire 0.601 um from a supply strap on met3 and 0.700 um from a signal net on met4 (70 places in signoff-2). The clock report still fails, on 126 failures at ss and 125 at ff: 119 trunk runs over 5 um below met3 on ``clk_dsp`` and 6 on ``hclk``, the longest 86.2 um on met1 on ``clk_dsp_second_4_net``, and 0.511 ns at ``clk_dsp_second_9/A`` at ss. The floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation, the scan procedure check and the views read all pass. The views read found every part clean (LEF, GDS, the three timing models and the corner order).
+
+Sign-off
+--------
+
+Verdict: **SIGNOFF FAIL**. The command ran with signoff-2's pending list, since the clone was at aa7582d and the list is updated only after the run. Routing, antenna, DRC, LVS and parasitics failed only on that list: each reported that nothing fails under its row any more. The one class with a real miss is electrical, which is open on its row. Everything else passed.
+
+==================================  ==========================================  ==========================================
+check                               signoff-2                                   signoff-3
+==================================  ==========================================  ==========================================
+routing                             3 clock nets open                           0 opens, shorts or violations of 62,283
+                                                                                nets (stale row)
+antenna                             5 nets                                      0 nets (stale row)
+drc                                 5 m3.6 and 5 m4.4a markers                  236 rules run, no marker (stale row)
+lvs                                 the 3 open nets                             440,748 instances, 62,307 nets and 173
+                                                                                ports compared, no fault (stale row)
+parasitics                          3 nets partly extracted                     0 of 62,190 loaded nets (stale row)
+electrical                          72 slew pins at ss                          99 slew pins at ss, worst 1.193 ns (open)
+setup, ss / tt / ff                 +0.039 / +3.745 / +4.414 ns                 +0.063 / +3.738 / +4.414 ns
+hold, ss / tt / ff                  +0.238 / +0.106 / +0.046 ns                 +0.254 / +0.088 / +0.036 ns
+clock pin slew, tt                  126.4 ps                                    126.4 ps
+power, IR                           74.8 mW, 0.24%                              74.8 mW, 0.24% (4.28 mV on vssd1)
+cell area, wire, vias               475,651 um2, 3.05 m                         476,104 um2, 3.06 m, 464,293
+==================================  ==========================================  ==========================================
+
+The pending list was brought up to date after the run: the routing, antenna, DRC, LVS and parasitics rows and the trunk spacing row are gone, and the electrical row and the clock rows carry this run's figures. The command was not run again on the new list. ``runs/timing_signoff-3.txt`` is the excerpt of the run's derated timing reports (``flow/timing_excerpt.py``), and ``runs/riverain_dfe_final.png`` is its final layout.
+
+Not run or not checked
+----------------------
+
+- The setup margin, the antenna buffers and the diode count rule had no trial before the run, and the trials ran beside the run with their figures from the flow's own reports only.
+- The dates of ``route.odb`` and its SPEF files were moved by hand once, as described above.
+- The command does not check density.
