@@ -84,10 +84,10 @@ trunk runs over 5 um below met3                 120 + 6 (hclk)     119 + 6 (hclk
 data pins over 1.0 ns, func, ss                 1,021              99
 ==============================================  =================  =================
 
-The data slew did not come down as in the trial (11 pins). The 99 pins lie on a few nets:
+The data slew did not come down as in the trial (11 pins). The 99 pins lie on five nets (48 pins on ``net756``, 34 on ``net747``, 17 on the other three):
 
 - ``wire2722``, ``wire2723`` and ``load_slew2724`` are ``buf_1`` cells that the ECO's own ``repair_design`` inserted. Their nets are new, so the timer had no wire on them when the sizing read the slews. Routed, they carry 55 to 65 fF (1.02 to 1.19 ns), and ``wire2723``'s net also got seven diodes in the first antenna round.
-- ``u_solver/net756`` is driven by a ``buf_16`` (``wire764``) and carries 0.31 pF over 48 loads, most of them diodes (1.06 ns at 43 pins). It read 0.97 ns when the sizing ran, and its driver was already the largest buffer, so it was one of the 45 left.
+- ``u_solver/net756`` and ``u_solver/net747`` are driven by ``buf_16`` cells (``wire764`` and ``wire755``) and carry many diodes. ``net756`` has 0.31 pF over 48 loads (1.06 ns at 43 of them). It read 0.97 ns when the sizing ran, and its driver was already the largest buffer, so it was one of the 45 left.
 
 The next steps are to give ``repair_design`` estimated wires (``estimate_parasitics -placement`` ahead of it, with the extraction read back for the sizing), to size the buffers that it inserts in the same rounds, and to split nets whose driver is already the largest buffer.
 

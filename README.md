@@ -2,58 +2,57 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Release 1.0, not signed off.** Release 1.0 is commit ec6e9c8 (tag v1.0), the commit that records run signoff-2: `make signoff RECORD=1` from a clean checkout, with the flow of commit e3adc12 (record "Second sign-off run"). Its sign-off verdict was SIGNOFF FAIL. Timing is met in both modes at ss, tt and ff, and the design, bench, coverage, mutants, gate-level, equivalence, placement, grid, IR, power, SDC and clocks checks pass. The misses are in the clock trunk wires and a few nets around them: 3 clock nets left open by the route stage's antenna repair, which routing, DRC (10 minimum-area markers on them), parasitics and LVS report, 5 nets over the antenna rule, 72 data pins over the slew limit at ss, and trunk wires below met3 or closer to other nets than their rule. The sign-off command reported two pending rows as stale (slack and clocks now pass) and the antenna miss as not pending; the pending list has been brought up to date since, and each miss stands there with its figure and cause.
+**Not signed off.** The latest whole run is signoff-3: `make signoff RECORD=1` in a clean clone of commit aa7582d that was brought up to the flow of commit 62603b5 while it ran (record "Third sign-off run"). Its sign-off verdict was SIGNOFF FAIL. Timing is met in both modes at ss, tt and ff, and routing, antennas, DRC, LVS, parasitics, IR, power and the clocks check are clean. The one class that sign-off still finds is data slew: 99 pins over 1.0 ns at ss on five nets. The command also failed five checks on pending rows of signoff-2 that no longer had anything to cover. The project's clock report still fails on trunk runs below met3 and on one clock pin's slew. Every miss stands in the pending list with its figure and cause.
+
+Release 1.0 is commit ec6e9c8 (tag v1.0), which records run signoff-2 with the flow of commit e3adc12 (record "Second sign-off run"). No later release has been made, and the integration notes still describe release 1.0.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
 The design is flat, so the flat timing that sign-off reports is the block's own timing.
 
-![Routed block, run signoff-2: met2 to met5](runs/riverain_dfe_final.png)
+![Routed block, run signoff-3: met2 to met5](runs/riverain_dfe_final.png)
 
 ## Targets and results
 
-Figures come from run signoff-2 (RTL of 84315ff, flow of e3adc12) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Figures come from run signoff-3 (RTL of 84315ff, flow of 62603b5) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | burst latency, last sample to last LLR | 45,000 cycles | 15,685 (to the first LLR at the port) | bench `test=workload` |
 | burst interval, samples back to back | 45,000 cycles | 15,672 | bench `test=backtoback` |
 | fixed point against float64 at raw BER 1e-2 | 0.2 dB | at most 0.06 dB | model accuracy run, seed 1 |
-| setup, both modes, ss tt ff | 0 violations | met: +0.039 ns ss, +3.745 ns tt, +4.414 ns ff (func) | signoff-2 |
-| hold, both modes, ss tt ff | 0 violations | met: +0.238 ns ss, +0.106 ns tt, +0.046 ns ff, the same in shift | signoff-2 |
-| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.910 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-2 clock report |
-| clock skew | 0.6 ns (target 0.25) | 0.548 ns ss, 0.212 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-2 clock report |
-| clock net slew | 0.5 ns | missed in the clock report: 0.515 ns at `clk_dsp_second_9/A`; sign-off's clocks check passes | signoff-2 |
-| clock pin slew at tt | 150 ps | met: 126.4 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-2 |
-| clock trunk on met3 and met4 only | no run over 5 um below met3 | missed after three attempts: 167 runs, the longest 86.2 um (best 107, route-4) | signoff-2 clock report |
-| clock trunk double spacing | 0.60 um on met3 and met4 | missed: 70 places at 0.47 to 0.58 um next to wires routed around held trunk wires (route-4: none) | signoff-2 clock report |
-| global route overflow | 0 | 0 | signoff-2 |
-| detailed route, opens and rules | clean | router 0 violations; 3 clock nets open and 10 met3/met4 minimum-area markers on them | signoff-2 |
-| antennas | clean | 5 nets over the rule (2 SRAM address nets, 3 second-level clock nets) | signoff-2 |
-| data slew | 1.0 ns | 72 pins over at ss (worst 1.122 ns) | signoff-2 |
-| static IR drop per rail | 2% | 0.24% (4.28 mV on vssd1) at 74.8 mW | signoff-2 |
-| DRC | clean | 5 m3.6 and 5 m4.4a minimum-area markers on the 3 open clock nets, nothing else (density not checked by the command) | signoff-2 |
-| LVS | clean | the 3 open clock nets, nothing else | signoff-2 |
+| setup, both modes, ss tt ff | 0 violations | met: +0.063 ns ss, +3.738 ns tt, +4.414 ns ff (func) | signoff-3 |
+| hold, both modes, ss tt ff | 0 violations | met: +0.254 ns ss, +0.088 ns tt, +0.036 ns ff, the same in shift | signoff-3 |
+| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.910 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-3 clock report |
+| clock skew | 0.6 ns (target 0.25) | 0.523 ns ss, 0.207 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-3 clock report |
+| clock net slew | 0.5 ns | missed in the clock report: 0.511 ns at `clk_dsp_second_9/A` (0.504 ns already after detailed routing); sign-off's clocks check passes | signoff-3 |
+| clock pin slew at tt | 150 ps | met: 126.4 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-3 |
+| clock trunk on met3 and met4 only | no run over 5 um below met3 | missed after three attempts: 125 runs, the longest 86.2 um (best 107, route-4) | signoff-3 clock report |
+| clock trunk double spacing | 0.60 um on met3 and met4 | met: 0 places below, closest 0.601 um | signoff-3 trunk spacing check |
+| global route overflow | 0 | 0 | signoff-3 |
+| detailed route, opens and rules | clean | clean: 0 opens, shorts or violations on 62,283 nets | signoff-3 |
+| antennas | clean | clean: 0 nets | signoff-3 |
+| data slew | 1.0 ns | 99 pins over at ss on five nets (worst 1.193 ns), after three attempts (best 72, signoff-2) | signoff-3 |
+| static IR drop per rail | 2% | 0.24% (4.28 mV on vssd1) at 74.8 mW | signoff-3 |
+| DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-3 |
+| LVS | clean | clean: 440,748 instances, 62,307 nets, 173 ports | signoff-3 |
 | starting utilization | 45% | 45.06% | place-3 |
 | aspect ratio | 1.4 | 2600.84 x 1857.76 um core (1.40) | place-3 |
-| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-2 |
+| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-3 |
 | scan | 8 chains within 5% | 638 to 639 flops, 1 lockup latch | signoff-2 |
-| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-2 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-2 coverage check |
-| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-2 mutants check |
+| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-3 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-3 coverage check |
+| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-3 mutants check |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports, the integration notes, and these sign-off checks in signoff-2: design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack and clocks. The project's own checks pass in signoff-2 except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, and the fault cases that CI runs.
+Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports and the integration notes. In signoff-3 every sign-off check passed on the design itself except electrical: design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack, clocks, routing, antenna, DRC, LVS and parasitics. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, the trunk spacing check, and the fault cases that CI runs.
 
-Open, each with its figure and cause in `signoff/pending` and the record "Second sign-off run":
+Open, each with its figure and cause in `signoff/pending` and the record "Third sign-off run":
 
-- 3 clock nets left open by the route stage's antenna repair, which let the router take 138 clock nets again with their old wires (routing, DRC, parasitics, LVS). The ECO's way, routing such nets again from the global route, is the next step for the route stage too.
-- 5 nets over the antenna rule: 2 SRAM address nets, and 3 second-level clock nets that the ECO held and so did not repair
-- 72 data pins over the 1.0 ns slew limit at ss, after the ECO's antenna rounds added 266 diodes behind its slew repair
-- trunk runs below met3 (167; best 107 in route-4) and the plan's insertion (3.5 ns) and skew (0.25 ns) targets, each after three attempts; the next steps are routing the trunk nets before the signal nets, and spacing the group buffers at a gate
-- trunk spacing: a held trunk wire is default-rule metal to the router, so nets routed next to it in the antenna repair and the ECO keep only the default spacing (70 places)
-- clock net slew 0.515 ns at one pin in the project's clock report
+- 99 data pins over the 1.0 ns slew limit at ss, on the nets of three `buf_1` buffers that the ECO's own repair inserted without wire parasitics, and on two nets in the solver with many diodes whose drivers are already the largest buffer. The next steps are estimated wires for that repair and a split of the two nets.
+- trunk runs below met3 (125; best 107 in route-4) and the plan's insertion (3.5 ns) and skew (0.25 ns) targets, each after three attempts. The longest runs are on second-level nets that the antenna stage routes again from an incremental global route, which gives them met1 and met2.
+- clock net slew 0.511 ns at one pin in the project's clock report, over the limit already after detailed routing
 - six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
 - the views' timing models carry no derates on their setup and hold arcs, and the shift mode has no model (see the integration notes)
 
