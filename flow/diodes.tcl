@@ -4,10 +4,10 @@
 # placed beside the pin, here.
 
 # Pins marked VIOLATED in a check_antennas report, as {net pin diodes}.
-# A diode adds 0.43 um2 of gate area, about seven times an SRAM input's,
-# so the first diode at a pin lowers its ratio most and each further one
-# less. A pin gets one diode, and one more for each half of the limit by
-# which its ratio is over, up to four.
+# The rule's limit rises with the diffusion area on the net, by about 400
+# per um2 (174 for each diode). A pin gets one diode, and one more for
+# each half of the limit by which its ratio is over, up to four. Pins far
+# over the limit need a buffer instead, which the ECO places.
 proc violated_pins {report} {
     set pins {}
     set net ""

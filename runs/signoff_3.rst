@@ -13,6 +13,8 @@ Changes
 - **Keep-out beside held trunks.** A held wire is fixed metal of the default rule to the router. Each held trunk shape on met3 and met4 now gets an obstruction as wide as the shape plus the rule's extra spacing (0.30 um) on every side, for the length of the detailed route (``keep_out`` in ``flow/held_wires.tcl``). The obstructions are removed before any placement and before the database is written.
 - **Pins still over the antenna rule.** The global router's repair passes over a net that already has a diode (GRT-0243), and a second round after detailed routing stops in GRT-0232. After its first reroute the antenna stage runs up to two more rounds, and the ECO up to two after its first, in which each pin still over the rule gets diodes of its own beside it, or just outside the macro's edge for an SRAM pin (``flow/diodes.tcl``). The count is one, plus one for each half of the limit by which the pin's ratio is over, up to four.
 - **Slew from the routed extraction.** The ECO's ``repair_design`` judges the nets it repairs without wire parasitics (EST-0027) and left ``buf_1`` drivers of 60 fF routed nets at 1.12 ns. The ECO now also sizes up, one drive step a round for up to three rounds, every combinational driver of a net over 80% of the data limit by the routed extraction. Nets driven by registers, macros, ports or cells on a clock net are counted and left alone.
+- **Buffers at pins that diodes cannot help.** Added in the run below, after the antenna stage had left four pins over the rule. The rule's limit rises by only about 400 for each um2 of diffusion on the net (174 for each diode), and an SRAM address pin at 14,096 against 8,181 would need some 60 diodes. The ECO puts a ``buf_8`` beside each pin that the antenna stage left over the rule, so that the long wire ends on a gate of 0.7425 um2 instead of the SRAM pin's 0.06 um2.
+- **Setup margin in the ECO.** Setup is repaired to 0.1 ns, added after the ECO trial below.
 - A clock net that the ECO's or the antenna stage's incremental global route takes up is routed again like the freed nets, where it used to stop the stage, and the antenna stage now fails on router violations or unrouted nets as the ECO does.
 
 Trials on signoff-2's databases
