@@ -47,7 +47,7 @@ worst clock net slew (``clk_dsp_second_9/A``)  0.508 ns                    0.511
 clk_dsp insertion / skew                      3.918 / 0.554 ns            3.917 / 0.527 ns
 ============================================  ==========================  =================
 
-The trial ran with one diode a pin. Six of the eight pins left after the first own round were SRAM address inputs whose ratio was 1.1 to 1.9 times the limit with one diode, which gave the count rule above. The clock report of signoff-2's detailed route, before any diode, reads 104 trunk runs below met3 and 0.504 ns at ``clk_dsp_second_9/A``, so that slew is over the limit before the antenna stage. The longest run below met3, 86.2 um on met1 on ``clk_dsp_second_4_net``, is the same after the trial as in signoff-2: the incremental global route gives the trunk nets that it routes again met1 and met2, as the route stage saw after its own antenna rounds (record "Clock tree again, held clock wires").
+The trial ran with one diode a pin. Five of the eight pins left after the first own round were SRAM address inputs, and all eight stood at 1.01 to 1.9 times the limit with one diode more, which gave the count rule above. The clock report of signoff-2's detailed route, before any diode, reads 104 trunk runs below met3 and 0.504 ns at ``clk_dsp_second_9/A``, so that slew is over the limit before the antenna stage. The longest run below met3, 86.2 um on met1 on ``clk_dsp_second_4_net``, is the same after the trial as in signoff-2: the incremental global route gives the trunk nets that it routes again met1 and met2, as the route stage saw after its own antenna rounds (record "Clock tree again, held clock wires").
 
 The ECO stopped twice before it ran through: on a port name in the slew list, which now counts as a port driver, and on ``clk_dsp_tap_139_net``, which the incremental global route took up after the slew sizing. On the third try it sized up 239 drivers in the first slew round and 8 in the second, with 46 drivers at their largest size and 73 nets with a register, macro or port driver left over 80%. Together with ``repair_design`` (48 resized, 59 buffers) that unrouted 935 nets for the patch, against 242 in signoff-2. 20 clock nets were routed again and 910 held with 4,590 keep-out boxes. The router ended with 0 violations. The antenna rounds left 24, 7 and 1 nets over the rule before the second, third and last router runs, and no net was unrouted. The stage took 58 minutes with other runs beside it.
 
