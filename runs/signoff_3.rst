@@ -29,23 +29,23 @@ The antenna stage stopped twice before it ran through:
 
 On the third try the router ended with 0 violations and no unrouted net, and every held wire came back unchanged. The stage took 48 minutes with three other runs on the machine.
 
-============================================  ==========================  =================
-figure                                        signoff-2's antenna stage   trial
-============================================  ==========================  =================
-nets over the rule after detailed routing     278                         278
-diodes of the global router's repair          1,519                       1,519
-clock nets routed again                       138 (old wire kept)         138 (from a new
-                                                                          global route)
-clock nets held, keep-out boxes               792, none                   792, 3,847
-own diode rounds                              none                        22 diodes at 22
-                                                                          pins, then 8 at 8
-nets over the rule at the end                 23                          4
-trunk spacing below the rule                  not measured (70 after      0 (pass, closest
-                                              the ECO)                    0.601 um on met3)
-trunk runs over 5 um below met3               180                         129
-worst clock net slew (``clk_dsp_second_9/A``)  0.508 ns                    0.511 ns
-clk_dsp insertion / skew                      3.918 / 0.554 ns            3.917 / 0.527 ns
-============================================  ==========================  =================
+===============================================  ==========================  =================
+figure                                           signoff-2's antenna stage   trial
+===============================================  ==========================  =================
+nets over the rule after detailed routing        278                         278
+diodes of the global router's repair             1,519                       1,519
+clock nets routed again                          138 (old wire kept)         138 (from a new
+                                                                             global route)
+clock nets held, keep-out boxes                  792, none                   792, 3,847
+own diode rounds                                 none                        22 diodes at 22
+                                                                             pins, then 8 at 8
+nets over the rule at the end                    23                          4
+trunk spacing below the rule                     not measured (70 after      0 (pass, closest
+                                                 the ECO)                    0.601 um on met3)
+trunk runs over 5 um below met3                  180                         129
+worst clock net slew (``clk_dsp_second_9/A``)    0.508 ns                    0.511 ns
+clk_dsp insertion / skew                         3.918 / 0.554 ns            3.917 / 0.527 ns
+===============================================  ==========================  =================
 
 The trial ran with one diode a pin. Five of the eight pins left after the first own round were SRAM address inputs, and all eight stood at 1.01 to 1.9 times the limit with one diode more, which gave the count rule above. The clock report of signoff-2's detailed route, before any diode, reads 104 trunk runs below met3 and 0.504 ns at ``clk_dsp_second_9/A``, so that slew is over the limit before the antenna stage. The longest run below met3, 86.2 um on met1 on ``clk_dsp_second_4_net``, is the same after the trial as in signoff-2: the incremental global route gives the trunk nets that it routes again met1 and met2, as the route stage saw after its own antenna rounds (record "Clock tree again, held clock wires").
 
