@@ -121,7 +121,12 @@ power, IR                           74.8 mW, 0.24%                              
 cell area, wire, vias               475,651 um2, 3.05 m                         476,104 um2, 3.06 m, 464,293
 ==================================  ==========================================  ==========================================
 
-The pending list was brought up to date after the run: the routing, antenna, DRC, LVS and parasitics rows and the trunk spacing row are gone, and the electrical row and the clock rows carry this run's figures. The command was not run again on the new list. ``runs/timing_signoff-3.txt`` is the excerpt of the run's derated timing reports (``flow/timing_excerpt.py``), and ``runs/riverain_dfe_final.png`` is its final layout.
+The pending list was brought up to date after the run: the routing, antenna, DRC, LVS and parasitics rows and the trunk spacing row are gone, and the electrical row and the clock rows carry this run's figures. The command was then run again on the same build folder with the new list (``signoff run signoff/riverain_dfe.toml -j 8`` with an ``--out`` folder of its own, 46 minutes, no ``--record``)::
+
+   OPEN  electrical   17 of 19 items passed, 487 s
+   SIGNOFF OPEN riverain_dfe (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+No row of the list is stale, and the block is not signed off. ``runs/timing_signoff-3.txt`` is the excerpt of the run's derated timing reports (``flow/timing_excerpt.py``), and ``runs/riverain_dfe_final.png`` is its final layout.
 
 Not run or not checked
 ----------------------
