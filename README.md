@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Not signed off.** The latest whole run is signoff-3: `make signoff RECORD=1` in a clean clone of commit aa7582d that was brought up to the flow of commit 62603b5 while it ran (record "Third sign-off run"). Its sign-off verdict was SIGNOFF FAIL. Timing is met in both modes at ss, tt and ff, and routing, antennas, DRC, LVS, parasitics, IR, power and the clocks check are clean. The one class that sign-off still finds is data slew: 99 pins over 1.0 ns at ss on five nets. The command also failed five checks on pending rows of signoff-2 that no longer had anything to cover. Run again on the same build with the updated pending list, it gave SIGNOFF OPEN: 28 checks passed and electrical is open. The project's clock report still fails on trunk runs below met3 and on one clock pin's slew. Every miss stands in the pending list with its figure and cause.
+**Not signed off.** The latest whole run is signoff-3: `make signoff RECORD=1` in a clean clone of commit aa7582d that was brought up to the flow of commit 62603b5 while it ran (record "Third sign-off run"). Its sign-off verdict was SIGNOFF FAIL. Timing is met in both modes at ss, tt and ff, and routing, antennas, DRC, LVS, parasitics, IR, power and the clocks check are clean. The one class that sign-off still finds is data slew: 99 pins over 1.0 ns at ss on five nets. The command also failed five checks on pending rows of signoff-2 that no longer had anything to cover. Run again on the same build with the updated pending list, it gave SIGNOFF OPEN: 28 checks passed and electrical is open. The project's clock report still fails on trunk runs below met3 and on the slew of one clock net (0.511 ns). Every miss stands in the pending list with its figure and cause.
 
 Release 1.0 is commit ec6e9c8 (tag v1.0), which records run signoff-2 with the flow of commit e3adc12 (record "Second sign-off run"). No later release has been made, and the integration notes still describe release 1.0.
 
