@@ -42,17 +42,22 @@ set taps [clock_tree::make_taps clk_dsp [clock_tree::port_net clk_dsp] 24 150.0]
 puts "cts: clk_dsp has [llength $taps] free taps and [llength $gates] gates"
 
 # TRUNK
-# Two clkbuf_16 roots stand side by side at the clock port, each driving
-# two first-level inverters, and the port's modelled buf_2 driver sees
-# two light loads. Below them two levels of clkinv_16 carry the long runs.
-# First-level inverters stand 30% of the way from the port to their loads
+# clkbuf_16 roots stand side by side at the clock port, and the port's
+# modelled buf_2 driver sees only their inputs. Below them two levels of
+# clkinv_16 carry the long runs. A first-level inverter drives at most two
+# second-level ones: with three, clk_dsp_first_4 spread over 1.4 mm of
+# trunk and gave 0.511 ns at clk_dsp_second_9/A routed in signoff-3. Each
+# root drives at most two first-level inverters (four roots over six), as
+# one root for each inverter gave the port net 0.45 ns at placement.
+# First-level inverters stand 25% of the way from the port to their loads
 # and second-level ones 60% of the way from there to the middle of their
-# groups, so that no level's wire is much longer than the others'. With
-# one root over four inverters placed 20% and 65% out, the root's net
-# reached 0.40 ns of slew and a first-level net 0.57 ns. A second-level
-# inverter drives leaves within 700 um, since one that spread over 3.2 mm
-# of wire gave 0.61 ns.
-set trunk [clock_tree::build_trunk clk_dsp $taps $gates 8 5 4 2 {0.3 0.6} {500.0 700.0}]
+# groups, so that no level's wire is much longer than the others'. Of the
+# trials at placement from the same placed database, 25% gave the highest
+# trunk pin slew 0.39 ns, against 0.41 ns at 20%, 0.43 ns at 30% (the root
+# nets) and 0.45 ns for the tree of signoff-3. A second-level inverter
+# drives leaves within 700 um, since one that spread over 3.2 mm of wire
+# gave 0.61 ns.
+set trunk [clock_tree::build_trunk clk_dsp $taps $gates 8 5 5 3 {0.25 0.6} {500.0 700.0}]
 puts "cts: clk_dsp trunk $trunk"
 
 set hclk_taps [clock_tree::make_taps hclk [clock_tree::port_net hclk] 24 150.0]

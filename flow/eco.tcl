@@ -28,7 +28,13 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # PARASITICS
-# The routed database's extraction comes from a session of its own.
+# The routed database's extraction comes from a session of its own. Nets
+# that the repair below makes are not in it, and without an estimate the
+# repair judged them with no wire at all (EST-0027): three buf_1 drivers
+# that it inserted in signoff-3 drove routed nets at up to 1.19 ns. Every
+# net therefore gets a placement estimate first, and the extraction is read
+# over it, so that only new and changed nets keep an estimate.
+estimate_parasitics -placement
 foreach corner {slow typical fast} {
     read_spef -corner $corner $build/route_$corner.spef
 }
@@ -177,15 +183,84 @@ proc size_up {inst dont_use} {
     return 0
 }
 
-for {set round 1} {$round <= 3} {incr round} {
-    lassign [slow_drivers [expr {0.8 * $grade3::data_transition}] $build/eco_slew_$round.txt] drivers others
-    set sized 0
-    foreach inst $drivers {
-        incr sized [size_up $inst $dont_use]
+proc size_rounds {label} {
+    global build dont_use
+    for {set round 1} {$round <= 3} {incr round} {
+        lassign [slow_drivers [expr {0.8 * $grade3::data_transition}] $build/eco_slew_${label}_$round.txt] drivers others
+        set sized 0
+        foreach inst $drivers {
+            incr sized [size_up $inst $dont_use]
+        }
+        puts "eco: slew round $label $round, [llength $drivers] drivers over 80% of the limit, $sized sized up, [llength $others] nets with a register, macro or port driver"
+        if {!$sized} break
     }
-    puts "eco: slew round $round, [llength $drivers] drivers over 80% of the limit, $sized sized up, [llength $others] nets with a register, macro or port driver"
-    if {!$sized} break
 }
+size_rounds sizing
+
+# NETS LEFT OVER 90%
+# A net still over 90% of the limit once its driver is at its largest size,
+# or whose driver may not change, is split: the half of its loads farther
+# from the driver moves onto a buf_8 at their centre. Diodes are loads and
+# move with the pins beside them. In signoff-3 two buf_16 nets in u_solver
+# with 34 and 48 loads, most of them diodes, ended at 1.06 ns.
+proc split_far_half {net_name pin} {
+    set loads {}
+    set driver ""
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        set iterm [sta::sta_to_db_pin $load]
+        if {$iterm eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [list $x $y]
+        } else {
+            lappend loads [list $load $x $y]
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 4} {
+        return 0
+    }
+    lassign $driver dx dy
+    set far [lrange [lsort -integer -index 3 [lmap item $loads {
+        lassign $item load x y
+        list $load $x $y [expr {abs($x - $dx) + abs($y - $dy)}]
+    }]] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    insert_buffer -load_pins [lmap item $far {lindex $item 0}] -buffer_cell sky130_fd_sc_hd__buf_8 \
+        -buffer_name slew_split -net_name slew_split_net -location [list [microns $x] [microns $y]]
+    return 1
+}
+
+set_max_transition [expr {0.9 * $grade3::data_transition}] [current_design]
+report_check_types -max_slew -violators > $build/eco_slew_over90.txt
+set_max_transition $grade3::data_transition [current_design]
+set split_nets {}
+set channel [open $build/eco_slew_over90.txt]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] != 1} continue
+    set net [get_nets -of_objects $pins]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $split_nets [$db_net getName]]} continue
+    dict set split_nets [$db_net getName] [split_far_half [$db_net getName] $pins]
+}
+close $channel
+set split 0
+dict for {name done} $split_nets {
+    incr split $done
+}
+puts "eco: [dict size $split_nets] nets over 90% of the limit after sizing, $split split"
+size_rounds split
 
 # Setup is repaired to a margin, since the reroute of the patch moves the
 # slack from the repair's own figure (+0.017 ns estimated against -0.040 ns
@@ -256,14 +331,39 @@ puts "eco: $touched nets unrouted for the patch"
 # route instead, named here, and the comparison with the routed database
 # judges every clock figure.
 set free [nets_over_cells $clock_nets $changed_cells 0.5]
-puts "eco: [llength $free] clock nets pass over or reach a changed cell and are routed again: $free"
+set free_trunks {}
 foreach name $free {
+    set rule [[$block findNet $name] getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "grade3_trunk"} {
+        lappend free_trunks $name
+    }
+}
+puts "eco: [llength $free] clock nets pass over or reach a changed cell and are routed again, [llength $free_trunks] of them trunk nets: $free"
+foreach name $free {
+    if {$name in $free_trunks} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# The incremental route does not keep clock nets to the clock layers, so
+# freed trunk nets are routed in one of their own with every net kept to
+# met3 and met4 (as in the antenna stage).
+if {[llength $free_trunks]} {
+    set_routing_layers -signal met3-met4 -clock met3-met4
+    global_route -start_incremental
+    foreach name $free_trunks {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build/eco_congestion_trunks.rpt
+    set_routing_layers -signal met1-met4 -clock met3-met4
+}
+report_trunk_guides "after the incremental routes"
 puts "eco: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
 set lost {}
 foreach net $clock_nets {

@@ -105,11 +105,9 @@ proc hold_wires {nets {patches {}}} {
     return $held
 }
 
-# Clock nets that cannot be held around the named cells: those with a pin
-# on one of them, and those whose wire on li1 or met1 passes within margin
-# of one of their pins, since the router could then reach that pin only
-# through the held wire.
-proc nets_over_cells {nets insts margin} {
+# The li1 and met1 shapes and the vias of the named nets' wires, in
+# buckets of 20 um, as {net x0 y0 x1 y1}.
+proc low_wire_grid {nets} {
     set bucket [dbu 20.0]
     set grid {}
     foreach net $nets {
@@ -129,6 +127,38 @@ proc nets_over_cells {nets insts margin} {
             }
         }
     }
+    return $grid
+}
+
+# Names of the nets in a grid whose shapes come within margin of a pin.
+proc grid_hits {grid iterm grow} {
+    set bucket [dbu 20.0]
+    set names {}
+    set box [$iterm getBBox]
+    set px0 [expr {[$box xMin] - $grow}]
+    set py0 [expr {[$box yMin] - $grow}]
+    set px1 [expr {[$box xMax] + $grow}]
+    set py1 [expr {[$box yMax] + $grow}]
+    for {set gx [expr {$px0 / $bucket}]} {$gx <= $px1 / $bucket} {incr gx} {
+        for {set gy [expr {$py0 / $bucket}]} {$gy <= $py1 / $bucket} {incr gy} {
+            if {![dict exists $grid $gx,$gy]} continue
+            foreach item [dict get $grid $gx,$gy] {
+                lassign $item name x0 y0 x1 y1
+                if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    return $names
+}
+
+# Clock nets that cannot be held around the named cells: those with a pin
+# on one of them, and those whose wire on li1 or met1 passes within margin
+# of one of their pins, since the router could then reach that pin only
+# through the held wire.
+proc nets_over_cells {nets insts margin} {
+    set grid [low_wire_grid $nets]
     set names {}
     set grow [dbu $margin]
     foreach inst $insts {
@@ -138,25 +168,30 @@ proc nets_over_cells {nets insts margin} {
             if {[$net getSigType] eq "CLOCK"} {
                 lappend names [$net getName]
             }
-            set box [$iterm getBBox]
-            set px0 [expr {[$box xMin] - $grow}]
-            set py0 [expr {[$box yMin] - $grow}]
-            set px1 [expr {[$box xMax] + $grow}]
-            set py1 [expr {[$box yMax] + $grow}]
-            for {set gx [expr {$px0 / $bucket}]} {$gx <= $px1 / $bucket} {incr gx} {
-                for {set gy [expr {$py0 / $bucket}]} {$gy <= $py1 / $bucket} {incr gy} {
-                    if {![dict exists $grid $gx,$gy]} continue
-                    foreach item [dict get $grid $gx,$gy] {
-                        lassign $item name x0 y0 x1 y1
-                        if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
-                            lappend names $name
-                        }
-                    }
-                }
-            }
+            lappend names {*}[grid_hits $grid $iterm $grow]
         }
     }
     return [lsort -unique $names]
+}
+
+# The named cells that have a signal pin within margin of the li1 or met1
+# wire of one of the nets, other than a pin on that net itself.
+proc cells_under_wires {nets insts margin} {
+    set grid [low_wire_grid $nets]
+    set grow [dbu $margin]
+    set found {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set hits [lsearch -all -inline -not -exact [grid_hits $grid $iterm $grow] [$net getName]]
+            if {[llength $hits]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
 }
 
 proc restore_wire {name item} {
@@ -227,5 +262,32 @@ proc keep_out {held} {
 proc remove_keep_out {obstructions} {
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# Trunk nets may touch met1 and met2 only in the gcells of their pins.
+# A longer guide box on either layer means the net runs there.
+proc report_trunk_guides {label} {
+    set low 0
+    set nets 0
+    set examples {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "grade3_trunk"} continue
+        incr nets
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ni {met1 met2}} continue
+            set box [$guide getBox]
+            if {max([$box dx], [$box dy]) > min([$box dx], [$box dy])} {
+                incr low
+                if {[llength $examples] < 5} {
+                    lappend examples [format "%s %.1f um on %s" [$net getName] [microns [expr {max([$box dx], [$box dy])}]] [[$guide getLayer] getName]]
+                }
+            }
+        }
+    }
+    puts "guides $label: $low met1/met2 boxes longer than one gcell on $nets trunk nets"
+    foreach example $examples {
+        puts "  $example"
     }
 }

@@ -17,33 +17,6 @@ read_sdc constraints/func.sdc
 set_dont_use {*__probe* *__lpflow* *__clkbuf* *__clkinv* *__clkdly* *__dlymetal* *__edf* *__sedf*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Trunk nets may touch met1 and met2 only in the gcells of their pins.
-# A longer guide box on either layer means the net runs there.
-proc report_trunk_guides {label} {
-    set low 0
-    set nets 0
-    set examples {}
-    foreach net [[ord::get_db_block] getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$rule getName] ne "grade3_trunk"} continue
-        incr nets
-        foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getName] ni {met1 met2}} continue
-            set box [$guide getBox]
-            if {max([$box dx], [$box dy]) > min([$box dx], [$box dy])} {
-                incr low
-                if {[llength $examples] < 5} {
-                    lappend examples [format "%s %.1f um on %s" [$net getName] [microns [expr {max([$box dx], [$box dy])}]] [[$guide getLayer] getName]]
-                }
-            }
-        }
-    }
-    puts "guides $label: $low met1/met2 boxes longer than one gcell on $nets trunk nets"
-    foreach example $examples {
-        puts "  $example"
-    }
-}
-
 # GLOBAL ROUTE
 # Lower layers are derated hardest, since pin access crowds them. The
 # adjustments are set here and not before placement, where the placer would
