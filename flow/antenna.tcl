@@ -48,71 +48,22 @@ if {$violations} {
     # three places after the router reported no violation. Its wire is
     # destroyed and it is routed again from the global route.
     set clock_nets {}
-    set trunk_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] eq "CLOCK"} {
             lappend clock_nets $net
-            set rule [$net getNonDefaultRule]
-            if {$rule ne "NULL" && [$rule getName] eq "grade3_trunk"} {
-                lappend trunk_nets $net
-            }
-        }
-    }
-    global_route -start_incremental
-
-    # DIODES BESIDE TRUNK WIRES
-    # The incremental route gives a freed trunk net met1 and met2: in
-    # signoff-3 the second-level nets freed here came back with met1 runs
-    # of up to 86 um. A diode beside a trunk wire is therefore moved a row
-    # or two away first, and its net and those of the tie cells that
-    # moved are routed again with the freed clock nets.
-    lassign [diodes_off_trunks $trunk_nets $diodes 0.5] moved_diodes moved_ties still
-    puts "antenna: [llength $moved_diodes] diodes moved off trunk wires, [llength $still] still beside one, [llength $moved_ties] tie cells moved"
-    set rerouted {}
-    foreach inst [concat $moved_diodes $moved_ties] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            dict set rerouted [$net getName] $net
-        }
-    }
-    foreach net [dict values $rerouted] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
         }
     }
     set free [nets_over_cells $clock_nets $diodes 0.5]
-    set trunk_names [lmap net $trunk_nets {$net getName}]
-    set free_trunks [lmap name $free {expr {$name in $trunk_names ? $name : [continue]}}]
-    puts "antenna: [llength $free] clock nets at the diodes are routed again, [llength $free_trunks] of them trunk nets: $free"
+    puts "antenna: [llength $free] clock nets at the diodes are routed again: $free"
+    global_route -start_incremental
     foreach name $free {
-        if {$name in $free_trunks} continue
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental -congestion_report_file $build/antenna_congestion.rpt
-
-    # The incremental route does not keep clock nets to the clock layers:
-    # in signoff-3 it gave the freed second-level nets met1 runs of up to
-    # 86 um. Trunk nets that carry a diode themselves are therefore routed
-    # again in an incremental route of their own, with every net kept to
-    # met3 and met4 and the pins reached through via stacks.
-    if {[llength $free_trunks]} {
-        set_routing_layers -signal met3-met4 -clock met3-met4
-        global_route -start_incremental
-        foreach name $free_trunks {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental -congestion_report_file $build/antenna_congestion_trunks.rpt
-        set_routing_layers -signal met1-met4 -clock met3-met4
-    }
     puts "antenna: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
-    report_trunk_guides "after the incremental routes"
     set lost {}
     foreach net $clock_nets {
         if {[$net getName] ni $free && [$net getWire] eq "NULL"} {

@@ -34,12 +34,17 @@ $(BUILD)/%_slow.spef: $(BUILD)/%.odb $(call stamps,flow/extract.tcl flow/names.t
 	STAGE=$* $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*.log 2>&1 || (tail -20 $(BUILD)/extract_$*.log; exit 1)
 	grep -h -A3 '^$*:' $(BUILD)/extract_$*.log
 
-# The ECO patches the routed database with the clock wires held, and its
+# The ECO patches the routed database with the clock wires held, in two
+# passes: the second reads the extraction of the first's result. That
 # result becomes eco.odb only when extraction shows no figure worse than
 # the routed database's, in either mode at any corner, clocks included.
 $(BUILD)/eco_patched.odb: $(BUILD)/route.odb $(BUILD)/route_slow.spef $(call stamps,flow/eco.tcl flow/held_wires.tcl flow/diodes.tcl)
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+	ECO_SOURCE=route ECO_TAG=eco $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 	grep -h '^eco:' $(BUILD)/eco.log
+
+$(BUILD)/eco2_patched.odb: $(BUILD)/eco_patched.odb $(BUILD)/eco_patched_slow.spef $(call stamps,flow/eco.tcl flow/held_wires.tcl flow/diodes.tcl)
+	ECO_SOURCE=eco_patched ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco2.log 2>&1 || (tail -20 $(BUILD)/eco2.log; exit 1)
+	grep -h '^eco:' $(BUILD)/eco2.log
 
 $(BUILD)/timing_%_func.txt: $(BUILD)/%_slow.spef $(call stamps,flow/stage_timing.tcl constraints/func.sdc)
 	STAGE=$* MODE=func $(OPENROAD) flow/stage_timing.tcl > $(BUILD)/timing_$*_func.log 2>&1 || (tail -20 $(BUILD)/timing_$*_func.log; exit 1)
@@ -54,14 +59,14 @@ $(BUILD)/clock_%_slow.txt $(BUILD)/clock_%_fast.txt: $(BUILD)/%.odb $(call stamp
 	-CLOCK_DB=$(BUILD)/$*.odb CLOCK_CORNER=fast CLOCK_SUMMARY=$(BUILD)/clock_$*_fast.txt $(OPENROAD) flow/clock_report.tcl > $(BUILD)/clock_$*_fast.log 2>&1
 	test -s $(BUILD)/clock_$*_slow.txt && test -s $(BUILD)/clock_$*_fast.txt
 
-ECO_SUMMARIES = $(foreach stage,route eco_patched,$(BUILD)/timing_$(stage)_func.txt $(BUILD)/timing_$(stage)_shift.txt \
+ECO_SUMMARIES = $(foreach stage,route eco2_patched,$(BUILD)/timing_$(stage)_func.txt $(BUILD)/timing_$(stage)_shift.txt \
 	$(BUILD)/clock_$(stage)_slow.txt $(BUILD)/clock_$(stage)_fast.txt)
 
-$(BUILD)/eco.odb: $(BUILD)/eco_patched.odb $(ECO_SUMMARIES) $(call stamps,flow/eco_compare.tcl)
-	tclsh flow/eco_compare.tcl > $(BUILD)/eco_compare.log 2>&1 || (cat $(BUILD)/eco_compare.log; exit 1)
+$(BUILD)/eco.odb: $(BUILD)/eco2_patched.odb $(ECO_SUMMARIES) $(call stamps,flow/eco_compare.tcl)
+	PATCHED=eco2_patched tclsh flow/eco_compare.tcl > $(BUILD)/eco_compare.log 2>&1 || (cat $(BUILD)/eco_compare.log; exit 1)
 	cat $(BUILD)/eco_compare.log
-	cp $(BUILD)/eco_patched.odb $@
-	for corner in slow typical fast; do cp $(BUILD)/eco_patched_$$corner.spef $(BUILD)/eco_$$corner.spef; done
+	cp $(BUILD)/eco2_patched.odb $@
+	for corner in slow typical fast; do cp $(BUILD)/eco2_patched_$$corner.spef $(BUILD)/eco_$$corner.spef; done
 
 $(BUILD)/eco_slow.spef: $(BUILD)/eco.odb
 	test -s $@

@@ -133,31 +133,6 @@ proc place_alone {insts} {
     return $moved
 }
 
-# Diodes with a pin within margin of a trunk net's wire on li1 or met1
-# are moved a row or two up or down from where the repair put them, one
-# offset a round, and legalized alone. Returns the diodes moved, the tie
-# cells that the legalizer moved, and the diodes still beside a trunk wire.
-proc diodes_off_trunks {trunk_nets diodes margin} {
-    set row [dbu 2.72]
-    set blocking [cells_under_wires $trunk_nets $diodes $margin]
-    set origin {}
-    set ties {}
-    foreach offset {1 -1 2 -2} {
-        if {![llength $blocking]} break
-        foreach diode $blocking {
-            if {![dict exists $origin [$diode getName]]} {
-                dict set origin [$diode getName] [list $diode {*}[$diode getLocation]]
-            }
-            lassign [dict get $origin [$diode getName]] - x y
-            $diode setLocation $x [expr {$y + $offset * $row}]
-        }
-        lappend ties {*}[place_alone $blocking]
-        set blocking [cells_under_wires $trunk_nets $blocking $margin]
-    }
-    set moved [lmap item [dict values $origin] {lindex $item 0}]
-    return [list $moved [lsort -unique $ties] $blocking]
-}
-
 # Diodes whose pin lies within margin of a held wire on li1 or met1, which
 # the router could not reach, are taken out again and returned by pin.
 proc diodes_under_held {diodes held margin} {

@@ -6,7 +6,15 @@ source flow/diodes.tcl
 # The reroute runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
 
-read_db $build/route.odb
+# The ECO runs twice. The first pass patches the routed database from its
+# extraction; the second patches the first pass's result from the
+# extraction of that result, where the nets that the first pass made are
+# routed and measured. ECO_SOURCE names the database that a pass reads
+# and ECO_TAG the files that it writes.
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
+set antenna_report [dict get {route route_antennas.txt eco_patched eco_antennas.txt} $source_stage]
+read_db $build/$source_stage.odb
 rename_clashing_nets
 read_corners {slow typical fast}
 read_wire_rc
@@ -36,7 +44,7 @@ set_global_routing_layer_adjustment met4 0.1
 # over it, so that only new and changed nets keep an estimate.
 estimate_parasitics -placement
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $build/route_$corner.spef
+    read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
 
 proc report_state {label file} {
@@ -49,7 +57,7 @@ proc report_state {label file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
 }
 
-report_state before $build/eco_electrical_before.txt
+report_state before $build/${tag}_electrical_before.txt
 
 # CLOCK NETWORK
 # Nothing that touches a clock net may change. The clock nets and the
@@ -105,7 +113,7 @@ repair_design -slew_margin 10 -cap_margin 20
 # times the gate area of an SRAM pin (0.7425 um2), so that the long wire
 # ends on the buffer.
 set antenna_buffers 0
-foreach entry [violated_pins $build/route_antennas.txt] {
+foreach entry [violated_pins $build/$antenna_report] {
     lassign $entry net_name pin_name
     set slash [string last / $pin_name]
     set inst [find_object Inst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -119,7 +127,7 @@ foreach entry [violated_pins $build/route_antennas.txt] {
         -net_name antenna_net -location [list [microns $x] [microns $y]]
     incr antenna_buffers
 }
-puts "eco: $antenna_buffers buffers at pins that the antenna stage left over the rule"
+puts "eco: $antenna_buffers buffers at pins that $source_stage left over the antenna rule"
 
 # SLEW FROM THE ROUTED EXTRACTION
 # repair_design judges the nets that it repairs without wire parasitics
@@ -186,7 +194,7 @@ proc size_up {inst dont_use} {
 proc size_rounds {label} {
     global build dont_use
     for {set round 1} {$round <= 3} {incr round} {
-        lassign [slow_drivers [expr {0.8 * $grade3::data_transition}] $build/eco_slew_${label}_$round.txt] drivers others
+        lassign [slow_drivers [expr {0.8 * $grade3::data_transition}] $build/${tag}_slew_${label}_$round.txt] drivers others
         set sized 0
         foreach inst $drivers {
             incr sized [size_up $inst $dont_use]
@@ -241,10 +249,10 @@ proc split_far_half {net_name pin} {
 }
 
 set_max_transition [expr {0.9 * $grade3::data_transition}] [current_design]
-report_check_types -max_slew -violators > $build/eco_slew_over90.txt
+report_check_types -max_slew -violators > $build/${tag}_slew_over90.txt
 set_max_transition $grade3::data_transition [current_design]
 set split_nets {}
-set channel [open $build/eco_slew_over90.txt]
+set channel [open $build/${tag}_slew_over90.txt]
 while {[gets $channel line] >= 0} {
     if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set pins [get_pins -quiet $pin_name]
@@ -331,39 +339,15 @@ puts "eco: $touched nets unrouted for the patch"
 # route instead, named here, and the comparison with the routed database
 # judges every clock figure.
 set free [nets_over_cells $clock_nets $changed_cells 0.5]
-set free_trunks {}
+puts "eco: [llength $free] clock nets pass over or reach a changed cell and are routed again: $free"
 foreach name $free {
-    set rule [[$block findNet $name] getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "grade3_trunk"} {
-        lappend free_trunks $name
-    }
-}
-puts "eco: [llength $free] clock nets pass over or reach a changed cell and are routed again, [llength $free_trunks] of them trunk nets: $free"
-foreach name $free {
-    if {$name in $free_trunks} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-
-# The incremental route does not keep clock nets to the clock layers, so
-# freed trunk nets are routed in one of their own with every net kept to
-# met3 and met4 (as in the antenna stage).
-if {[llength $free_trunks]} {
-    set_routing_layers -signal met3-met4 -clock met3-met4
-    global_route -start_incremental
-    foreach name $free_trunks {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -congestion_report_file $build/eco_congestion_trunks.rpt
-    set_routing_layers -signal met1-met4 -clock met3-met4
-}
-report_trunk_guides "after the incremental routes"
+global_route -end_incremental -congestion_report_file $build/${tag}_congestion.rpt
+report_trunk_guides "after the incremental route"
 puts "eco: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
 set lost {}
 foreach net $clock_nets {
@@ -387,12 +371,12 @@ unset_dont_touch [get_cells $tree_cells]
 # it between two router runs in one session has no pin access in the
 # second.
 set held_nets [lmap net $clock_nets {expr {[$net getName] in $free ? [continue] : $net}}]
-write_def $build/eco_held.def
-set patches [wire_patches $build/eco_held.def [lmap net $held_nets {$net getName}]]
+write_def $build/${tag}_held.def
+set patches [wire_patches $build/${tag}_held.def [lmap net $held_nets {$net getName}]]
 set held [hold_wires $held_nets $patches]
 set keep [keep_out $held]
 puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break antenna rules again. The first round is the
 # global router's repair, once, as it asks when it reads detailed routes,
@@ -400,20 +384,20 @@ detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
 # given back. It passes over nets that have a diode already, so later
 # rounds give each pin still over the rule a diode of its own.
 for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $build/eco_antennas.txt]
+    set violations [check_antennas -report_file $build/${tag}_antennas.txt]
     if {!$violations} break
     remove_keep_out $keep
     if {$round == 1} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 1
         set added "global router's repair"
     } else {
-        set added [pin_diode_round $build/eco_antennas.txt $held $build/eco_congestion.rpt]
+        set added [pin_diode_round $build/${tag}_antennas.txt $held $build/${tag}_congestion.rpt]
     }
     set keep [keep_out $held]
     puts "eco: antenna round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-puts "eco: [check_antennas -report_file $build/eco_antennas.txt] nets over the antenna rule after the last round"
+puts "eco: [check_antennas -report_file $build/${tag}_antennas.txt] nets over the antenna rule after the last round"
 remove_keep_out $keep
 set changed [release_wires $held]
 if {[llength $changed]} {
@@ -425,7 +409,7 @@ global_connect
 # CHECKS
 # The router's last report must hold no violation, and every signal net
 # with two or more pins must have a wire.
-set violations [router_violations $build/eco_drc.rpt]
+set violations [router_violations $build/${tag}_drc.rpt]
 set open_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -440,4 +424,4 @@ if {$violations || [llength $open_nets]} {
 }
 
 puts [format "time: eco done at %d s" [expr {[clock seconds] - $start}]]
-write_db $build/eco_patched.odb
+write_db $build/${tag}_patched.odb

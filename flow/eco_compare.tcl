@@ -2,6 +2,8 @@
 # any corner, nor in any clock figure. Every summary must be present and
 # complete, or the comparison fails.
 set build $::env(BUILD)
+# PATCHED names the patched database that is compared with the routed one.
+set patched [expr {[info exists ::env(PATCHED)] ? $::env(PATCHED) : "eco_patched"}]
 set tolerance 0.005
 set failures {}
 
@@ -25,7 +27,7 @@ proc read_summary {file} {
 # TIMING
 foreach mode {func shift} {
     set route [read_summary $build/timing_route_$mode.txt]
-    set eco [read_summary $build/timing_eco_patched_$mode.txt]
+    set eco [read_summary $build/timing_${patched}_$mode.txt]
     foreach corner {slow typical fast} {
         if {![dict exists $route $corner] || ![dict exists $eco $corner]} {
             error "no $corner figures for $mode"
@@ -47,7 +49,7 @@ foreach mode {func shift} {
 set clock_tolerance 0.02
 foreach corner {slow fast} {
     set route [read_summary $build/clock_route_$corner.txt]
-    set eco [read_summary $build/clock_eco_patched_$corner.txt]
+    set eco [read_summary $build/clock_${patched}_$corner.txt]
     foreach key [dict keys $route] {
         if {![dict exists $eco $key]} {
             error "no $key figures in the patched clock report at $corner"

@@ -174,26 +174,6 @@ proc nets_over_cells {nets insts margin} {
     return [lsort -unique $names]
 }
 
-# The named cells that have a signal pin within margin of the li1 or met1
-# wire of one of the nets, other than a pin on that net itself.
-proc cells_under_wires {nets insts margin} {
-    set grid [low_wire_grid $nets]
-    set grow [dbu $margin]
-    set found {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set hits [lsearch -all -inline -not -exact [grid_hits $grid $iterm $grow] [$net getName]]
-            if {[llength $hits]} {
-                lappend found $inst
-                break
-            }
-        }
-    }
-    return $found
-}
-
 proc restore_wire {name item} {
     lassign $item wire shapes guides
     set net [[ord::get_db_block] findNet $name]
