@@ -192,7 +192,7 @@ proc size_up {inst dont_use} {
 }
 
 proc size_rounds {label} {
-    global build dont_use
+    global build dont_use tag
     for {set round 1} {$round <= 3} {incr round} {
         lassign [slow_drivers [expr {0.8 * $grade3::data_transition}] $build/${tag}_slew_${label}_$round.txt] drivers others
         set sized 0
