@@ -210,7 +210,11 @@ size_rounds sizing
 # or whose driver may not change, is split: the half of its loads farther
 # from the driver moves onto a buf_8 at their centre. Diodes are loads and
 # move with the pins beside them. In signoff-3 two buf_16 nets in u_solver
-# with 34 and 48 loads, most of them diodes, ended at 1.06 ns.
+# with 34 and 48 loads, most of them diodes, ended at 1.06 ns. A net of
+# fewer than four loads is one long wire, and its buffer stands halfway
+# between the driver and the loads' centre and takes them all: in a trial,
+# a nand3_4 drove a repeater that the first pass had put far away at
+# 1.10 ns.
 proc split_far_half {net_name pin} {
     set loads {}
     set driver ""
@@ -227,14 +231,18 @@ proc split_far_half {net_name pin} {
             lappend loads [list $load $x $y]
         }
     }
-    if {$driver eq "" || [llength $loads] < 4} {
+    if {$driver eq "" || ![llength $loads]} {
         return 0
     }
     lassign $driver dx dy
-    set far [lrange [lsort -integer -index 3 [lmap item $loads {
-        lassign $item load x y
-        list $load $x $y [expr {abs($x - $dx) + abs($y - $dy)}]
-    }]] [expr {[llength $loads] / 2}] end]
+    if {[llength $loads] < 4} {
+        set far $loads
+    } else {
+        set far [lrange [lsort -integer -index 3 [lmap item $loads {
+            lassign $item load x y
+            list $load $x $y [expr {abs($x - $dx) + abs($y - $dy)}]
+        }]] [expr {[llength $loads] / 2}] end]
+    }
     set sum_x 0
     set sum_y 0
     foreach item $far {
@@ -243,6 +251,10 @@ proc split_far_half {net_name pin} {
     }
     set x [expr {$sum_x / [llength $far]}]
     set y [expr {$sum_y / [llength $far]}]
+    if {[llength $loads] < 4} {
+        set x [expr {($dx + $x) / 2}]
+        set y [expr {($dy + $y) / 2}]
+    }
     insert_buffer -load_pins [lmap item $far {lindex $item 0}] -buffer_cell sky130_fd_sc_hd__buf_8 \
         -buffer_name slew_split -net_name slew_split_net -location [list [microns $x] [microns $y]]
     return 1
