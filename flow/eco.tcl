@@ -263,23 +263,26 @@ proc split_far_half {net_name pin} {
 set_max_transition [expr {0.9 * $grade3::data_transition}] [current_design]
 report_check_types -max_slew -violators > $build/${tag}_slew_over90.txt
 set_max_transition $grade3::data_transition [current_design]
-set split_nets {}
+# The nets are listed before any is split, so that loads moved onto a new
+# buffer are not split again.
+set over {}
 set channel [open $build/${tag}_slew_over90.txt]
 while {[gets $channel line] >= 0} {
     if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set pins [get_pins -quiet $pin_name]
     if {[llength $pins] != 1} continue
-    set net [get_nets -of_objects $pins]
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $split_nets [$db_net getName]]} continue
-    dict set split_nets [$db_net getName] [split_far_half [$db_net getName] $pins]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pins]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [dict exists $over [$db_net getName]]} continue
+    dict set over [$db_net getName] $pins
 }
 close $channel
+set split_nets {}
 set split 0
-dict for {name done} $split_nets {
-    incr split $done
+dict for {name pins} $over {
+    incr split [split_far_half $name $pins]
+    lappend split_nets $name
 }
-puts "eco: [dict size $split_nets] nets over 90% of the limit after sizing, $split split"
+puts "eco: [llength $split_nets] nets over 90% of the limit after sizing, $split split: $split_nets"
 size_rounds split
 
 # Setup is repaired to a margin, since the reroute of the patch moves the
