@@ -346,6 +346,76 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $touched nets unrouted for the patch"
 
+# CHANGED CELLS BESIDE TRUNK WIRES
+# A trunk net freed below is routed again from the incremental global
+# route, and in run signoff-4 the two trunk nets that the first pass freed
+# (clk_dsp_group_486_net, clk_dsp_second_2_net) came back with three more
+# runs below met3, which the comparison with the routed database failed.
+# Changed cells with a pin within 0.5 um of a trunk net's li1 or met1 wire
+# are therefore moved a row or two away first. Their nets are unrouted
+# already; those of tie cells that the legalizer moved are unrouted here.
+# The named cells that have a signal pin within margin of the li1 or met1
+# wire of one of the nets, other than a pin on that net itself.
+proc cells_under_wires {nets insts margin} {
+    set grid [low_wire_grid $nets]
+    set grow [dbu $margin]
+    set found {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set hits [lsearch -all -inline -not -exact [grid_hits $grid $iterm $grow] [$net getName]]
+            if {[llength $hits]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Cells with a pin within margin of a trunk net's wire on li1 or met1 are
+# moved a row or two up or down from where they stand, one offset a round,
+# and legalized alone. Returns the cells moved, the tie cells that the
+# legalizer moved, and the cells still beside a trunk wire.
+proc cells_off_trunks {trunk_nets cells margin} {
+    set row [dbu 2.72]
+    set blocking [cells_under_wires $trunk_nets $cells $margin]
+    set origin {}
+    set ties {}
+    foreach offset {1 -1 2 -2} {
+        if {![llength $blocking]} break
+        foreach cell $blocking {
+            if {![dict exists $origin [$cell getName]]} {
+                dict set origin [$cell getName] [list $cell {*}[$cell getLocation]]
+            }
+            lassign [dict get $origin [$cell getName]] - x y
+            $cell setLocation $x [expr {$y + $offset * $row}]
+        }
+        lappend ties {*}[place_alone $blocking]
+        set blocking [cells_under_wires $trunk_nets $blocking $margin]
+    }
+    set moved [lmap item [dict values $origin] {lindex $item 0}]
+    return [list $moved [lsort -unique $ties] $blocking]
+}
+
+set trunk_nets {}
+foreach net $clock_nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "grade3_trunk"} {
+        lappend trunk_nets $net
+    }
+}
+lassign [cells_off_trunks $trunk_nets $changed_cells 0.5] moved_cells moved_ties still
+foreach inst $moved_ties {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $moved_cells] changed cells moved off trunk wires, [llength $still] still beside one, [llength $moved_ties] tie cells moved"
+
 # CLOCK NETS AT CHANGED CELLS
 # A clock wire on li1 or met1 over the pin of a new or moved cell would
 # leave the router no way to that pin, so such a clock net cannot be held.
