@@ -259,3 +259,51 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 markers, 0 router violations
      - Third sign-off run
+   * - tree-trials
+     - placed database of signoff-3; ``flow/cts.tcl`` with four sets of root and first-level figures (record "Fourth sign-off run")
+     - tree, placement estimate
+     - 1
+     - –
+     - –
+     - +0.032 (taken tree)
+     - 0
+     - +0.092
+     - –
+     - –
+     - Fourth sign-off run
+   * - antenna-trial-2
+     - detailed route of signoff-3; antenna stage of 511678b (diodes moved off trunk wires, freed trunk nets on met3-met4 guides)
+     - antenna stage
+     - 1
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 0 router violations, 3 nets over the antenna rule
+     - Fourth sign-off run
+   * - eco-trials-2
+     - routed database and extraction of signoff-3; first ECO pass of 511678b, then three second passes up to the ECO of 3a2b987
+     - ECO, two passes
+     - 1
+     - –
+     - –
+     - +0.050 (extracted, func)
+     - 0
+     - +0.051
+     - –
+     - 0 router violations
+     - Fourth sign-off run
+   * - signoff-4
+     - 84315ff RTL; ``make signoff RECORD=1`` in a clean clone of 511678b, brought forward to 81d14c4 with make stopped and started again; stopped before sign-off
+     - ECO (second try)
+     - 1
+     - –
+     - –
+     - +0.100 (first ECO, extracted, func)
+     - 0
+     - +0.057 (ff)
+     - –
+     - 0 router violations
+     - Fourth sign-off run
