@@ -296,14 +296,14 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0 router violations
      - Fourth sign-off run
    * - signoff-4
-     - 84315ff RTL; ``make signoff RECORD=1`` in a clean clone of 511678b, brought forward to 81d14c4 with make stopped and started again; stopped before sign-off
-     - ECO (second try)
+     - 84315ff RTL; ``make signoff RECORD=1`` in a clean clone of 511678b, brought forward to 81d14c4 with make stopped and started again; sign-off command run by hand on its build, make's own sign-off step stopped
+     - sign-off (SIGNOFF PASS)
      - 1
-     - –
-     - –
-     - +0.100 (first ECO, extracted, func)
+     - 57,813
+     - 477,114
+     - +0.121 (sign-off)
      - 0
-     - +0.057 (ff)
-     - –
-     - 0 router violations
+     - +0.051 (ff)
+     - 0
+     - 0 markers, 0 router violations
      - Fourth sign-off run

@@ -126,7 +126,7 @@ The pending list was brought up to date after the run: the routing, antenna, DRC
    OPEN  electrical   17 of 19 items passed, 487 s
    SIGNOFF OPEN riverain_dfe (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-No row of the list is stale, and the block is not signed off. ``runs/timing_signoff-3.txt`` is the excerpt of the run's derated timing reports (``flow/timing_excerpt.py``), and ``runs/riverain_dfe_final.png`` is its final layout.
+No row of the list is stale, and the block is not signed off. ``runs/timing_signoff-3.txt`` is the excerpt of the run's derated timing reports (``flow/timing_excerpt.py``), and ``runs/riverain_dfe_final.png`` held its final layout until signoff-4's took its place.
 
 Not run or not checked
 ----------------------

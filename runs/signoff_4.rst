@@ -11,7 +11,8 @@ Changes
 
 - **Tree.** Each first-level inverter of ``clk_dsp`` now drives at most two second-level inverters (six first-level inverters, where signoff-3 had four of up to three), each root at most two first-level inverters (four roots, where there were two), and the first-level inverters stand 25% of the way from the port to their loads (30% before). In signoff-3, ``clk_dsp_first_4`` drove three second-level inverters over about 1.4 mm of trunk, and ``clk_dsp_second_9/A`` read 0.511 ns routed (``flow/cts.tcl``).
 - **Estimates under the extraction.** The ECO gives every net a placement estimate and then reads the routed extraction over it, so that the nets that its repair makes are judged with a wire. Before, they had none (EST-0027), and the three ``buf_1`` drivers that its ``repair_design`` had inserted ended at up to 1.193 ns in signoff-3.
-- **Split of nets left over 90%.** After the slew sizing rounds, a net still over 90% of the limit gets a ``buf_8`` at the centre of the half of its loads farther from the driver, and those loads move onto it, diodes included. Then the sizing rounds run once more. The two ``u_solver`` nets of signoff-3 (``buf_16`` drivers, 34 and 48 loads, nearly all diodes) had no larger driver to take.
+- **Split of nets left over 90%.** After the slew sizing rounds, a net still over 90% of the limit gets a ``buf_8`` at the centre of the half of its loads farther from the driver, and those loads move onto it, diodes included. A net of fewer than four loads is one long wire, and its ``buf_8`` stands halfway to the loads' centre and takes them all. The nets are listed before any is split, and the sizing rounds then run once more. The two ``u_solver`` nets of signoff-3 (``buf_16`` drivers, 34 and 48 loads, nearly all diodes) had no larger driver to take.
+- **Changed cells off trunk wires.** Added during the run below, after its first ECO had failed the comparison. A new or resized cell with a pin within 0.5 um of a trunk net's li1 or met1 wire is moved a row or two up or down and legalized alone before the ECO frees the clock nets that pass over changed cells.
 - **Two ECO passes.** The ECO runs again on its own result, reading that result's extraction (``ECO_SOURCE``, ``ECO_TAG``; make target ``eco2_patched.odb``). The comparison with the routed database judges the second pass's result, which becomes ``eco.odb``.
 
 Trials
@@ -35,7 +36,7 @@ one root each          6, 6, 30%                0.446 ns at every root      3.58
 25% out (taken)        4, 6, 25%                0.391 ns second_10/A        3.502 / 0.256 ns           3.419 / 0.082 ns           +0.032 / +0.092 ns
 =====================  =======================  ==========================  =========================  =========================  ===================
 
-With two loads a level the highest slew moved to the root nets, which each ran to two far first-level inverters. A root for each first-level inverter moved it to the port net, where the modelled ``buf_2`` driver saw six roots. Placing the first-level inverters closer to the port shortened the root nets. The clock stage of the run below gave the same figures as the last row.
+With two loads a level the highest slew moved to the root nets, which each ran to two far first-level inverters. A root for each first-level inverter moved it to the port net, where the modelled ``buf_2`` driver saw six roots. Placing the first-level inverters closer to the port shortened the root nets. The clock stage of the run below gave the same figures as the last row. In the taken tree ``hclk`` ends 0.08 ns before the latest ``clk_dsp`` sink at placement, inside ``clk_dsp``'s spread, where signoff-3's tree had both at 3.62 ns. Hold in shift mode, where an early ``hclk`` had broken the output hold in signoff-1, read +0.057 ns at ff for its worst path in the extraction after the run's first ECO.
 
 Antenna stage
 -------------
@@ -134,3 +135,91 @@ The comparison with the routed database then failed, and make stopped::
     eco comparison: 2 figures worse than the routed database
 
 Every other figure was as good or better: setup at ss +0.100 ns against -0.056 ns, hold at ff +0.057 against +0.045 ns (the same in shift), clk_dsp insertion 3.787 against 3.806 ns and skew 0.517 against 0.537 ns at ss. The three new runs are all on ``clk_dsp_group_486_net``, one of the two trunk nets that the first pass freed because a changed cell stood beside its wire, and which the incremental global route and the router then laid again. The ECO now moves a changed cell with a pin within 0.5 um of a trunk net's li1 or met1 wire a row or two away before it frees any clock net (``cells_off_trunks`` in ``flow/eco.tcl``), as the antenna trial did for diodes, where 14 moved and none was left beside a trunk wire. The electrical pending row had been taken out of the clone's list (9b397a8) once the second pass's extraction had shown no violation, since the sign-off step would otherwise have found it stale.
+
+Second ECO
+----------
+
+The ECO ran again from the routed extraction with 81d14c4.
+
+===========================================  ===================================  ===================================
+figure                                       first pass                           second pass
+===========================================  ===================================  ===================================
+setup / hold before, extracted               -0.058 / +0.044 ns                   +0.094 / +0.045 ns
+buffers at pins over the antenna rule        7                                    0
+drivers sized up for slew                    208, then 14                         11
+nets split                                   3 (``u_buf_b0/write_data0[20]``,     1 (``u_feedback/axis_bases[308]``)
+                                             ``u_solver/net747``,
+                                             ``u_lane_seq/_1061_``)
+changed cells moved off trunk wires          2, none left beside one              0
+nets unrouted for the patch                  843                                  40
+clock nets routed again                      10, all leaf (tap) nets              0
+antenna rounds (nets over the rule)          6, 0                                 0
+router violations, unrouted nets             0, 0                                 0, 0
+time                                         25 minutes                           11 minutes
+data pins over 1.0 ns at ss, extracted       2 (1.10 ns at ``_1762_/A``)          0, and no capacitance or fanout
+                                                                                  violation
+setup / hold after, extracted, functional    +0.094 / +0.045 ns                   +0.124 / +0.056 ns
+===========================================  ===================================  ===================================
+
+The comparison with the routed database then passed, and the second pass's result became ``eco.odb``::
+
+    clk_dsp_low_trunk  slow  route  145.000  eco  145.000
+    clk_dsp_slew       slow  route    0.442  eco    0.441
+    clk_dsp            slow  route    3.806  eco    3.788
+    clk_dsp            slow  route    0.537  eco    0.518
+    eco comparison: no figure worse than the routed database
+
+Setup at ss went from -0.058 to +0.124 ns, and hold at ff from +0.044 to +0.056 ns in both modes; at ff clk_dsp read 1.404 ns of insertion and 0.181 ns of skew. ``flow/finish.tcl`` then wrote ``final.odb`` and ``final.gds`` at 01:06.
+
+Views, timing reports and own checks
+------------------------------------
+
+Make then wrote the views (LEF, three timing models with their SPEF, both modes' SDC) and the derated timing reports of both modes at ss, tt and ff, and ran the project's own checks on ``final.odb``. ``runs/timing_signoff-4.txt`` is the excerpt of those reports (``flow/timing_excerpt.py``): setup +0.124 ns at ss in the functional mode, hold +0.056 ns at ff in both modes, and 0 slew, capacitance or fanout violators at every corner.
+
+The clock report fails on 147 failures at each corner, all of them trunk runs over 5 um below met3: 145 on ``clk_dsp`` and 2 on ``hclk`` (125 in signoff-3), the longest 54.5 um on met2 on ``clk_dsp_second_5_net`` (86.2 um in signoff-3). Its clock net slew now passes: 0.441 ns at ``clk_dsp_gated_group_75/A`` at ss, where signoff-3 had 0.511 ns at ``clk_dsp_second_9/A``. Insertion is 3.788 ns and skew 0.518 ns at ss with aging (3.910 and 0.523 ns in signoff-3), and 1.404 and 0.181 ns at ff, within the limits and over the plan's targets. ``hclk`` reads 3.577 and 0.171 ns. The trunk spacing check passes: 0 places below the rule, the closest trunk wire 0.626 um from a supply strap on met3 and 0.630 um from a signal net on met4. The floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation, the scan procedure check and the views read all pass.
+
+Sign-off
+--------
+
+Verdict: **SIGNOFF PASS** at ``riverain_dfe``: 28 checks passed; lock, frozen, rebuilt, levels, faults and record were not applicable (record: 17 figures written to ``runs/signoff.csv``, not compared). The command ran by hand on the run's build folder (``signoff run signoff/riverain_dfe.toml -j 8 --out build/signoff/hand --record``, 45 minutes), with the pending list of 14782de, whose rows are the plan's own clock targets and the trunk layers, none of them a check of the command.
+
+==================================  ==========================================  ==========================================
+check                               signoff-3                                   signoff-4
+==================================  ==========================================  ==========================================
+electrical                          99 slew pins at ss, worst 1.193 ns (open)   0 pins over at any corner in either mode;
+                                                                                worst slew 0.767 ns at an SRAM address pin
+routing                             0 opens, shorts or violations of 62,283     0 opens, shorts or violations of 62,366
+                                    nets                                        nets
+antenna                             0 nets                                      0 nets
+drc                                 236 rules run, no marker                    236 rules run, no marker (density not
+                                                                                checked)
+lvs                                 440,748 instances, 62,307 nets, 173 ports   440,673 instances, 62,390 nets and 173
+                                                                                ports compared, no fault
+parasitics                          0 of 62,190 loaded nets                     0 of 62,273 loaded nets
+setup, ss / tt / ff                 +0.063 / +3.738 / +4.414 ns                 +0.121 / +3.632 / +4.477 ns
+hold, ss / tt / ff                  +0.254 / +0.088 / +0.036 ns                 +0.266 / +0.120 / +0.051 ns, the same in
+                                                                                shift
+clock pin slew, tt                  126.4 ps                                    123.0 ps, 0 of 5,107 pins over
+power, IR                           74.8 mW, 0.24% (4.28 mV on vssd1)           74.8 mW, 0.24% (4.27 mV on vssd1)
+cell area, wire, vias               476,104 um2, 3.06 m, 464,293                477,114 um2, 3.06 m, 464,211
+==================================  ==========================================  ==========================================
+
+The block is signed off by the command on this build. It is not the whole of the issue's goal: make's own sign-off step did not run to its end, the clone was brought forward three times during the run, and the project's clock report still fails on trunk runs below met3 and stands over the plan's insertion and skew targets, each in the pending list with its attempts.
+
+Not run or not checked
+----------------------
+
+- Make's own sign-off step was stopped at its start, as the command already ran by hand on the same build (see above). ``runs/signoff.csv`` holds the figures of that hand run, which had ``--record``.
+- The tree was judged at placement only before the run. Its routed figures are the run's.
+- The antenna-stage change was tried once and taken out. The cause that the trial points to, held clock wires and their keep-out boxes blocking met3 and met4 around a freed trunk net, was not shown; nor was the alternative for the trunk nets that get diodes of their own, a larger first delay stage (a ``clkbuf_16`` input has four times a ``clkbuf_2``'s gate area, and a met3 side-area ratio of 1,979 at a ``clkbuf_2`` would still be about 495 against 400 there).
+- The change of the ECO that moves changed cells off trunk wires had no trial before the run; the run's second ECO is its first use.
+- The command does not check density.
+
+Weaknesses
+----------
+
+- The clone was brought forward three times with make stopped and started again. Each restart reran only the stages whose sources had changed, by their content stamps, and the record names the commit of each.
+- Make deletes the extractions of intermediate stages once it ends, so a restart extracts them again.
+- The sign-off command was started by hand on the run's build folder at 01:07, once ``final.gds`` existed, with ``--out`` of its own and ``--record``, beside make's views, timing reports and own checks, so that its verdict came in time. It read the same files that make's step would have read, and the pending list of 14782de, which the clone had been brought to (documents and pending list only) just before. Make's own sign-off step started at 01:23 and was stopped.
+- The routed database was extracted twice with the same script. The first extraction read -0.056 ns of setup at ss and hold +0.045 ns, the second -0.058 and +0.044 ns, and from the second the ECO's first pass split three nets where it had split two. Extraction therefore does not repeat exactly here; the cause was not looked for.
+- OpenROAD reads its script file as it goes. An edit to a stage's script while the stage runs breaks that stage, as it broke one trial here.

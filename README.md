@@ -2,9 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Not signed off.** The latest whole run is signoff-3: `make signoff RECORD=1` in a clean clone of commit aa7582d that was brought up to the flow of commit 62603b5 while it ran (record "Third sign-off run"). Its sign-off verdict was SIGNOFF FAIL. Timing is met in both modes at ss, tt and ff, and routing, antennas, DRC, LVS, parasitics, IR, power and the clocks check are clean. The one class that sign-off still finds is data slew: 99 pins over 1.0 ns at ss on five nets. The command also failed five checks on pending rows of signoff-2 that no longer had anything to cover. Run again on the same build with the updated pending list, it gave SIGNOFF OPEN: 28 checks passed and electrical is open. The project's clock report still fails on trunk runs below met3 and on the slew of one clock net (0.511 ns). Every miss stands in the pending list with its figure and cause.
-
-The flow has changed since signoff-3 (record "Fourth sign-off run"): a tree whose first-level inverters drive two loads each, an ECO that estimates the nets it makes, splits nets left near the slew limit and runs a second pass on the extraction of its first, and moves changed cells off trunk wires. Run signoff-4 of that flow reached the ECO and was stopped before its sign-off step, so it has no sign-off verdict. In it the clock net slew stayed under 0.5 ns (0.442 ns routed), and the extraction after the ECO's second pass showed no slew, capacitance or fanout violation, with setup +0.100 ns at ss and hold +0.057 ns at ff. Its first ECO ended in a failed comparison with the routed database (three more trunk runs below met3), which gave the last change. These figures come from the flow's own extractions and clock report, not from the sign-off command.
+**Signed off by the sign-off command on run signoff-4's build; the project's clock report still fails.** Run signoff-4 is `make signoff RECORD=1` in a clean clone of commit 511678b, brought forward to the flow of commit 81d14c4 with make stopped and started again three times (record "Fourth sign-off run"). The sign-off command, started by hand on its build with the pending list of commit 14782de, gave SIGNOFF PASS at `riverain_dfe`: 28 checks passed, and lock, frozen, rebuilt, levels, faults and record were not applicable. Make's own sign-off step was stopped at its start, so one uninterrupted `make signoff RECORD=1` on the final commit is still to be run. Timing is met in both modes at ss, tt and ff, electrical is clean (0 slew, capacitance or fanout pins over, where signoff-3 had 99 slew pins), and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. The project's clock report still fails on 147 trunk runs below met3, and clock insertion and skew are over the plan's targets; each stands in the pending list with its attempts.
 
 Release 1.0 is commit ec6e9c8 (tag v1.0), which records run signoff-2 with the flow of commit e3adc12 (record "Second sign-off run"). No later release has been made, and the integration notes still describe release 1.0.
 
@@ -12,48 +10,48 @@ Release 1.0 is commit ec6e9c8 (tag v1.0), which records run signoff-2 with the f
 
 The design is flat, so the flat timing that sign-off reports is the block's own timing.
 
-![Routed block, run signoff-3: met2 to met5](runs/riverain_dfe_final.png)
+![Routed block, run signoff-4: met2 to met5](runs/riverain_dfe_final.png)
 
 ## Targets and results
 
-Figures come from run signoff-3 (RTL of 84315ff, flow of 62603b5) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Figures come from run signoff-4 (RTL of 84315ff, flow of 81d14c4) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | burst latency, last sample to last LLR | 45,000 cycles | 15,685 (to the first LLR at the port) | bench `test=workload` |
 | burst interval, samples back to back | 45,000 cycles | 15,672 | bench `test=backtoback` |
 | fixed point against float64 at raw BER 1e-2 | 0.2 dB | at most 0.06 dB | model accuracy run, seed 1 |
-| setup, both modes, ss tt ff | 0 violations | met: +0.063 ns ss, +3.738 ns tt, +4.414 ns ff (func) | signoff-3 |
-| hold, both modes, ss tt ff | 0 violations | met: +0.254 ns ss, +0.088 ns tt, +0.036 ns ff, the same in shift | signoff-3 |
-| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.910 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-3 clock report |
-| clock skew | 0.6 ns (target 0.25) | 0.523 ns ss, 0.207 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-3 clock report |
-| clock net slew | 0.5 ns | missed in signoff-3's clock report: 0.511 ns at `clk_dsp_second_9/A`; with the new tree, met in the clock report of signoff-4's routed database (0.442 ns at `clk_dsp_gated_group_75/A`) and after its first ECO (0.441 ns), on no final database yet; sign-off's clocks check passes | signoff-3, signoff-4 (stopped) |
-| clock pin slew at tt | 150 ps | met: 126.4 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-3 |
-| clock trunk on met3 and met4 only | no run over 5 um below met3 | missed after three attempts: 125 runs, the longest 86.2 um (best 107, route-4) | signoff-3 clock report |
-| clock trunk double spacing | 0.60 um on met3 and met4 | met: 0 places below, closest 0.601 um | signoff-3 trunk spacing check |
-| global route overflow | 0 | 0 | signoff-3 |
-| detailed route, opens and rules | clean | clean: 0 opens, shorts or violations on 62,283 nets | signoff-3 |
-| antennas | clean | clean: 0 nets | signoff-3 |
-| data slew | 1.0 ns | 99 pins over at ss on five nets (worst 1.193 ns) in signoff-3; 0 in the extraction after the second ECO pass of signoff-4, not yet measured by sign-off | signoff-3, signoff-4 (stopped) |
-| static IR drop per rail | 2% | 0.24% (4.28 mV on vssd1) at 74.8 mW | signoff-3 |
-| DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-3 |
-| LVS | clean | clean: 440,748 instances, 62,307 nets, 173 ports | signoff-3 |
+| setup, both modes, ss tt ff | 0 violations | met: +0.121 ns ss, +3.632 ns tt, +4.477 ns ff (func) | signoff-4 |
+| hold, both modes, ss tt ff | 0 violations | met: +0.266 ns ss, +0.120 ns tt, +0.051 ns ff, the same in shift | signoff-4 |
+| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.788 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-4 clock report |
+| clock skew | 0.6 ns (target 0.25) | 0.518 ns ss, 0.181 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-4 clock report |
+| clock net slew | 0.5 ns | met: 0.441 ns at `clk_dsp_gated_group_75/A` at ss (0.511 ns in signoff-3) | signoff-4 clock report |
+| clock pin slew at tt | 150 ps | met: 123.0 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-4 |
+| clock trunk on met3 and met4 only | no run over 5 um below met3 | missed after four attempts: 147 runs (145 clk_dsp, 2 hclk), the longest 54.5 um (best 107, route-4) | signoff-4 clock report |
+| clock trunk double spacing | 0.60 um on met3 and met4 | met: 0 places below, closest 0.626 um | signoff-4 trunk spacing check |
+| global route overflow | 0 | 0 | signoff-4 |
+| detailed route, opens and rules | clean | clean: 0 opens, shorts or violations on 62,366 nets | signoff-4 |
+| antennas | clean | clean: 0 nets | signoff-4 |
+| data slew | 1.0 ns | met: 0 pins over at any corner, worst 0.767 ns at an SRAM address pin at ss (99 pins over in signoff-3) | signoff-4 |
+| static IR drop per rail | 2% | 0.24% (4.27 mV on vssd1) at 74.8 mW | signoff-4 |
+| DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-4 |
+| LVS | clean | clean: 440,673 instances, 62,390 nets, 173 ports | signoff-4 |
 | starting utilization | 45% | 45.06% | place-3 |
 | aspect ratio | 1.4 | 2600.84 x 1857.76 um core (1.40) | place-3 |
-| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-3 |
+| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-4 |
 | scan | 8 chains within 5% | 638 to 639 flops, 1 lockup latch | signoff-2 |
-| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-3 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-3 coverage check |
-| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-3 mutants check |
+| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-4 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-4 coverage check |
+| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-4 mutants check |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports and the integration notes. In signoff-3 every sign-off check passed on the design itself except electrical: design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack, clocks, routing, antenna, DRC, LVS and parasitics. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, the trunk spacing check, and the fault cases that CI runs.
+Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports and the integration notes. On signoff-4's build every sign-off check passes: design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack, clocks, electrical, routing, antenna, DRC, LVS, parasitics and goals. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, the trunk spacing check, and the fault cases that CI runs.
 
 Open, each with its figure and cause in `signoff/pending` and the records "Third sign-off run" and "Fourth sign-off run":
 
-- a whole run of the current flow. Signoff-3 failed sign-off on 99 data pins over the 1.0 ns slew limit at ss. The current flow's ECO leaves none in its own extraction (signoff-4), and its tree keeps the clock net slew under 0.5 ns, but no sign-off run has measured either yet. The electrical and clock net slew rows have left the pending list for that reason, and the next whole run decides them.
-- trunk runs below met3 (125 in signoff-3, 145 in signoff-4's routed database; best 107 in route-4) after four attempts, and the plan's insertion (3.5 ns) and skew (0.25 ns) targets after three. The runs come from the detailed router, before any diode and after it: a trial that gave the freed trunk nets met3 and met4 guides only still got 86.2 um of met1. The trunk nets that get diodes of their own end on `clkbuf_2` delay stages, whose small gate (0.213 um2) breaks the antenna rule under a long trunk.
+- one uninterrupted `make signoff RECORD=1` from a clean checkout of the final commit. Signoff-4's clone was brought forward three times with make stopped and started again, and its sign-off verdict comes from the command run by hand on its build while make's own step was stopped.
+- trunk runs below met3 (147 in signoff-4, longest 54.5 um; best 107 in route-4) after four attempts, and the plan's insertion (3.5 ns) and skew (0.25 ns) targets after three. The runs come from the detailed router, before any diode and after it: a trial that gave the freed trunk nets met3 and met4 guides only still got 86.2 um of met1. The trunk nets that get diodes of their own end on `clkbuf_2` delay stages, whose small gate (0.213 um2) breaks the antenna rule under a long trunk.
 - six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
 - the views' timing models carry no derates on their setup and hold arcs, and the shift mode has no model (see the integration notes)
 
