@@ -84,9 +84,9 @@ data pins over 1.0 ns at ss            2 (``nand3_4`` at 1.10 ns)   0           
 setup / hold, worst corner             +0.025 / +0.051 ns           +0.022 / +0.051 ns           +0.050 / +0.051 ns
 =====================================  ===========================  ===========================  ===========================
 
-Each second pass took 15 to 19 minutes. Two trials stopped before they ran through, neither on the design:
+Each second pass took 15 to 24 minutes beside other runs. Two trials stopped before they ran through, neither on the design:
 
-- The first pass's first trial stopped after its last router run with "extra characters after close-quote". ``eco.tcl`` had been edited while the trial ran, and OpenROAD reads its script file as it goes, not at the start. Trials since run from a copy of the scripts, and the run's clone is never edited while make runs in it.
+- The first pass's first trial stopped after its last router run with "extra characters after close-quote". ``eco.tcl`` had been edited while the trial ran, and OpenROAD reads its script file as it goes, not at the start. Trials since run from a copy of the scripts, and no script of the run's clone changed while make ran in it: the two pulls made while make ran (9b397a8 during the clock reports before the first comparison, 14782de during the views) changed only the pending list and documents.
 - The second pass's first trial stopped on a report name that the sizing rounds built from a variable they did not declare.
 
 The run
