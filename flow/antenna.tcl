@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/held_wires.tcl
 source flow/diodes.tcl
+source flow/trunk_guides.tcl
 
 # The reroute runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
@@ -9,6 +10,9 @@ read_db $build/route_drt.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Rerouted trunk nets keep the route stage's guide rule below met3.
+set cut [trunk_guide_cut [trunk_nets]]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The same adjustments as the global route of the route stage. Without
@@ -86,6 +90,7 @@ if {$violations} {
     set held [hold_wires $held_nets $patches]
     set keep [keep_out $held]
     puts "antenna: [dict size $held] clock nets held, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
+    puts "antenna: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
     detailed_route -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
     puts [format "time: diodes routed at %d s" [expr {[clock seconds] - $start}]]
 
@@ -99,6 +104,7 @@ if {$violations} {
         set added [pin_diode_round $build/route_antennas_$round.txt $held $build/antenna_congestion.rpt]
         set keep [keep_out $held]
         puts "antenna: round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
+        puts "antenna: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
         detailed_route -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
     }
 

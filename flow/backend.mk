@@ -1,9 +1,13 @@
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),riverain_dfe_$(corner) riverain_dfe_$(corner)_shift)
 VIEW_FILES = $(VIEWS)/riverain_dfe.lef \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/riverain_dfe_$(corner).lib $(VIEWS)/riverain_dfe_$(corner).spef) \
+	$(foreach model,$(VIEW_MODELS),$(VIEWS)/$(model).lib $(VIEWS)/$(model)_early.lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/riverain_dfe_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/riverain_dfe_$(mode).sdc)
+PORT_SLACKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/port_slacks/$(mode)_$(corner).tsv))
+MODEL_SOURCES = flow/views.tcl flow/timing_model.tcl flow/view_budgets.tcl grade3/grade3.tcl
 CLOCK_DB ?= $(BUILD)/final.odb
 
 .PHONY: cts route eco finish views clock-report clock-report-fault trunk-spacing-fault
@@ -12,15 +16,25 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(PORT_SLACKS)
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamps,flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc grade3/grade3.tcl)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep -h '^[a-z_]*:' $(BUILD)/cts_clock.txt
 
-$(BUILD)/route_drt.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
-	grep -h 'worst slack\|tns\|violations' $(BUILD)/route.log | tail -6
+	grep -h 'worst slack\|tns' $(BUILD)/route.log | tail -3
+
+# The trunk nets are routed first and alone, kept below met3 to windows
+# around their pins. The other nets follow with the trunk wires held.
+$(BUILD)/route_trunks.odb: $(BUILD)/grt.odb $(call stamps,flow/route_trunks.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
+	$(OPENROAD) flow/route_trunks.tcl > $(BUILD)/route_trunks.log 2>&1 || (tail -20 $(BUILD)/route_trunks.log; exit 1)
+	grep -h '^trunks:\|^trunk guides:' $(BUILD)/route_trunks.log
+
+$(BUILD)/route_drt.odb: $(BUILD)/route_trunks.odb $(call stamps,flow/route_signals.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
+	$(OPENROAD) flow/route_signals.tcl > $(BUILD)/route_signals.log 2>&1 || (tail -20 $(BUILD)/route_signals.log; exit 1)
+	grep -h '^signals:\|^time:' $(BUILD)/route_signals.log
 
 # Diodes that the detailed routes still need are placed and routed in a
 # stage of their own, with the clock wires held.
@@ -79,8 +93,19 @@ $(BUILD)/final.gds: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(call stamps,flow/f
 $(VIEWS)/riverain_dfe.lef: $(BUILD)/final.gds $(call stamps,flow/views.tcl)
 	VIEW=lef $(OPENROAD) flow/views.tcl > $(BUILD)/views_lef.log 2>&1 || (tail -20 $(BUILD)/views_lef.log; exit 1)
 
-$(VIEWS)/riverain_dfe_%.lib: $(BUILD)/final.gds $(call stamps,flow/views.tcl constraints/func.sdc)
+# The functional model's session extracts its corner, and the shift
+# model's session reads that SPEF. Each writes a late and an early file.
+$(VIEWS)/riverain_dfe_%_shift.lib: $(VIEWS)/riverain_dfe_%.spef $(VIEWS)/riverain_dfe_shift.sdc \
+		$(call stamps,$(MODEL_SOURCES) constraints/shift.sdc)
+	VIEW=$*_shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*_shift.log 2>&1 || (tail -20 $(BUILD)/views_$*_shift.log; exit 1)
+	grep -h '^model ' $(BUILD)/views_$*_shift.log
+
+$(VIEWS)/riverain_dfe_%_early.lib: $(VIEWS)/riverain_dfe_%.lib
+	test -s $@
+
+$(VIEWS)/riverain_dfe_%.lib: $(BUILD)/final.gds $(VIEWS)/riverain_dfe_func.sdc $(call stamps,$(MODEL_SOURCES) constraints/func.sdc)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
+	grep -h '^model ' $(BUILD)/views_$*.log
 
 # The corner's session writes its SPEF beside the Liberty.
 $(VIEWS)/riverain_dfe_%.spef: $(VIEWS)/riverain_dfe_%.lib
@@ -88,6 +113,17 @@ $(VIEWS)/riverain_dfe_%.spef: $(VIEWS)/riverain_dfe_%.lib
 
 $(VIEWS)/riverain_dfe_%.sdc: $(BUILD)/final.gds $(call stamps,flow/views.tcl constraints/%.sdc)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
+
+# The block's own port slacks under the budgets of the SDC view, moved to
+# the clock pin as the views read moves them, for holding each model
+# against the routed netlist.
+$(BUILD)/port_slacks/func_%.tsv: $(VIEWS)/riverain_dfe_%.lib $(VIEWS)/riverain_dfe_func.sdc $(call stamps,flow/port_slacks.tcl flow/view_budgets.tcl)
+	PORTS_MODE=func PORTS_CORNER=$* $(OPENROAD) flow/port_slacks.tcl > $(BUILD)/port_slacks_func_$*.log 2>&1 \
+		|| (tail -20 $(BUILD)/port_slacks_func_$*.log; exit 1)
+
+$(BUILD)/port_slacks/shift_%.tsv: $(VIEWS)/riverain_dfe_%_shift.lib $(VIEWS)/riverain_dfe_shift.sdc $(call stamps,flow/port_slacks.tcl flow/view_budgets.tcl)
+	PORTS_MODE=shift PORTS_CORNER=$* $(OPENROAD) flow/port_slacks.tcl > $(BUILD)/port_slacks_shift_$*.log 2>&1 \
+		|| (tail -20 $(BUILD)/port_slacks_shift_$*.log; exit 1)
 
 # The clock check runs at both corners, followed by the trunk spacing check.
 # Each runs even when an earlier one has failed, and the target fails on any.
@@ -108,3 +144,21 @@ clock-report-fault: $(BUILD)/place.odb
 # one with no trunk wire at the rule's width. The good block must pass.
 trunk-spacing-fault: $(KIT)/stamp
 	bash tests/trunk_spacing/faults.sh $(BUILD)/faults/trunk_spacing
+
+# TRUNK TRIAL
+# The trunk nets routed alone on the clock-tree database, and the clock
+# report's count of their runs below met3 at the slow corner. The report
+# fails on such a database anyway (the leaf nets are not routed), so only
+# its count is read here.
+.PHONY: trunk-trial
+$(BUILD)/trunk_trial.odb: $(BUILD)/cts.odb $(call stamps,flow/trunk_trial.tcl flow/trunk_guides.tcl flow/held_wires.tcl)
+	$(OPENROAD) flow/trunk_trial.tcl > $(BUILD)/trunk_trial.log 2>&1 || (tail -20 $(BUILD)/trunk_trial.log; exit 1)
+	grep -h '^trial:\|^trunk guides:\|^guides \|^time:' $(BUILD)/trunk_trial.log
+
+trunk-trial: $(BUILD)/trunk_trial.odb $(call stamps,flow/clock_report.tcl)
+	rm -f $(BUILD)/clock_trunk_trial.txt
+	-CLOCK_DB=$< CLOCK_CORNER=slow CLOCK_SUMMARY=$(BUILD)/clock_trunk_trial.txt $(OPENROAD) flow/clock_report.tcl > $(BUILD)/clock_trunk_trial.log 2>&1
+	test -s $(BUILD)/clock_trunk_trial.txt
+	grep -h 'violation' $(BUILD)/trunk_trial.log | tail -1
+	grep -h ' runs .* um on ' $(BUILD)/clock_trunk_trial.log | awk '{for (i = 1; i < NF; i++) if ($$i == "runs") print $$(i + 1), $$0}' | sort -g -r | cut -d' ' -f2- | head -5
+	grep -h 'low_trunk\|narrow_trunk' $(BUILD)/clock_trunk_trial.txt

@@ -234,13 +234,16 @@ proc clock_tree::group_taps {name taps group_size reach} {
     return $groups
 }
 
-# Cells are set in a column of two rows beside a point, each a few sites
-# apart, for the legalizer to settle.
+# Cells are set beside a point in columns of four, 14 um apart, on every
+# other row, for the legalizer to settle. The route keeps a trunk net
+# below met3 only in windows of about 1.4 um around its pins, and where
+# the windows of two such cells touched, the router ran met1 from one to
+# the other. Spaced so, no two windows meet.
 proc clock_tree::gather {cells x y} {
     set index 0
     foreach cell $cells {
-        lassign [clear_of_macros [expr {$x + [dbu [expr {14.0 * (1 + $index / 2)}]]}] \
-            [expr {$y + [dbu [expr {2.72 * ($index % 2)}]]}]] cell_x cell_y
+        lassign [clear_of_macros [expr {$x + [dbu [expr {14.0 * (1 + $index / 4)}]]}] \
+            [expr {$y + [dbu [expr {5.44 * ($index % 4)}]]}]] cell_x cell_y
         $cell setLocation $cell_x $cell_y
         incr index
     }
@@ -468,7 +471,10 @@ proc clock_tree::arrivals {} {
 # arrival by clkbuf_2 stages in front of the cell. The target is set once,
 # by the latest cell before any stage is added, and stages may carry a
 # cell's middle at most overshoot past it, so that rounding can't ratchet
-# the insertion up.
+# the insertion up. Each stage stands 6 um left of the one it drives, so
+# that a chain keeps to its row and the pin windows of the route stay
+# apart. Stacked on one spot, the legalizer put the stages of a chain in
+# adjacent rows, where the router joined them on met2.
 proc clock_tree::balance {clock cells overshoot} {
     variable target
     variable delay_buffer
@@ -500,7 +506,7 @@ proc clock_tree::balance {clock cells overshoot} {
         lassign [$cell getLocation] x y
         for {set stage 0} {$stage < $stages} {incr stage} {
             set name ${clock}_delay_[incr count]
-            set delay [add_cell $delay_buffer $name [expr {$x - [dbu 6.0]}] $y]
+            set delay [add_cell $delay_buffer $name [expr {$x - [dbu [expr {6.0 * ($stage + 1)}]]}] $y]
             set net [add_net $name]
             set upstream [$pin getNet]
             $pin disconnect

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/names.tcl
 source flow/held_wires.tcl
 source flow/diodes.tcl
+source flow/trunk_guides.tcl
 
 # The reroute runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
@@ -21,6 +22,9 @@ read_wire_rc
 set block [ord::get_db_block]
 set start [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Rerouted trunk nets keep the route stage's guide rule below met3.
+set cut [trunk_guide_cut [trunk_nets]]
 
 set ::scan_free 1
 set ::clock_tree_built 1
@@ -461,6 +465,7 @@ set patches [wire_patches $build/${tag}_held.def [lmap net $held_nets {$net getN
 set held [hold_wires $held_nets $patches]
 set keep [keep_out $held]
 puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
+puts "eco: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
 detailed_route -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break antenna rules again. The first round is the
@@ -480,6 +485,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set keep [keep_out $held]
     puts "eco: antenna round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
+    puts "eco: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
     detailed_route -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "eco: [check_antennas -report_file $build/${tag}_antennas.txt] nets over the antenna rule after the last round"

@@ -73,13 +73,3 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/grt_electrical.txt
 write_guides $build/route.guide
 write_db $build/grt.odb
-
-if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
-    exit
-}
-
-# DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-    -droute_end_iter 64 -verbose 1
-puts [format "time: detailed route done at %d s" [expr {[clock seconds] - $start}]]
-write_db $build/route_drt.odb

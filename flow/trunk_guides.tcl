@@ -1,0 +1,345 @@
+# The global router's gcell is 6.9 um, and a trunk net's guides below met3
+# cover the whole gcell of each pin. The detailed router then runs met1
+# and met2 across that gcell to reach a met3 track, often for more than
+# 5 um. Below met3 a trunk net keeps only windows around its pins, each
+# pin's box grown by the cut, so that the net climbs to met3 at the pin.
+
+proc trunk_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "grade3_trunk"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Boxes of the power grid on one layer, vias' pads included, in buckets
+# of 10 um, as {x0 y0 x1 y1}.
+proc grid_boxes {layer_name} {
+    set bucket [dbu 10.0]
+    set grid {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set shapes [expr {[$box isVia] ? [$box getViaBoxes via_shapes] : [list $box]}]
+                foreach shape $shapes {
+                    if {[[$shape getTechLayer] getName] ne $layer_name} continue
+                    set x0 [$shape xMin]
+                    set y0 [$shape yMin]
+                    set x1 [$shape xMax]
+                    set y1 [$shape yMax]
+                    for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+                        for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+                            dict lappend grid $gx,$gy [list $x0 $y0 $x1 $y1]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $grid
+}
+
+# Pin boxes of a net, its ports' included, as {x0 y0 x1 y1}.
+proc net_pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# Whether a via pad of the given half sizes, plus spacing, can stand on a
+# met3 track at y somewhere along the pin's x span without touching the
+# grid.
+proc track_free {grid pin y half_x half_y spacing} {
+    set bucket [dbu 10.0]
+    lassign $pin px0 py0 px1 py1
+    set low [expr {$y - $half_y - $spacing}]
+    set high [expr {$y + $half_y + $spacing}]
+    set blocked {}
+    for {set gx [expr {($px0 - $half_x - $spacing) / $bucket}]} {$gx <= ($px1 + $half_x + $spacing) / $bucket} {incr gx} {
+        for {set gy [expr {$low / $bucket}]} {$gy <= $high / $bucket} {incr gy} {
+            if {![dict exists $grid $gx,$gy]} continue
+            foreach box [dict get $grid $gx,$gy] {
+                lassign $box x0 y0 x1 y1
+                if {$y1 <= $low || $y0 >= $high} continue
+                lappend blocked [list [expr {$x0 - $half_x - $spacing}] [expr {$x1 + $half_x + $spacing}]]
+            }
+        }
+    }
+    set x $px0
+    foreach interval [lsort -integer -index 0 $blocked] {
+        lassign $interval x0 x1
+        if {$x0 > $x} break
+        set x [expr {max($x, $x1)}]
+    }
+    return [expr {$x <= $px1}]
+}
+
+# CUT DISTANCE
+# For each pin of a trunk net, the nearest met3 tracks on which a via from
+# met2 can land within the pin's x span, with the trunk rule's width and
+# spacing clear of the grid's pads. The cut must reach the second such
+# track from every pin, including the wire's half width, so that the
+# router keeps a choice when a neighbour takes the first.
+# Returns the cut in dbu.
+proc trunk_guide_cut {nets} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set met3 [$tech findLayer met3]
+    set tracks [[$block findTrackGrid $met3] getGridY]
+    set first [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $first}]
+    set pad_x 0
+    set pad_y 0
+    foreach box [[$tech findVia M2M3_PR] getBoxes] {
+        if {[$box getTechLayer] ne $met3} continue
+        set pad_x [expr {max($pad_x, [$box getDX])}]
+        set pad_y [expr {max($pad_y, [$box getDY])}]
+    }
+    set rule [[$block findNonDefaultRule grade3_trunk] getLayerRule $met3]
+    set half_x [expr {$pad_x / 2}]
+    set half_y [expr {max($pad_y, [$rule getWidth]) / 2}]
+    set spacing [$rule getSpacing]
+    set grid [grid_boxes met3]
+
+    set reaches {}
+    set worst ""
+    foreach net $nets {
+        foreach pin [net_pin_boxes $net] {
+            lassign $pin px0 py0 px1 py1
+            set middle [expr {round((($py0 + $py1) / 2.0 - $first) / $pitch)}]
+            set found {}
+            for {set step 0} {$step <= 12 && [llength $found] < 2} {incr step} {
+                foreach index [lsort -unique [list [expr {$middle - $step}] [expr {$middle + $step}]]] {
+                    set y [expr {$first + $index * $pitch}]
+                    if {[track_free $grid $pin $y $half_x $half_y $spacing]} {
+                        lappend found [expr {max(0, $y + $half_y - $py1, $py0 - ($y - $half_y))}]
+                    }
+                }
+            }
+            if {[llength $found] < 2} {
+                error "trunk guides: no two free met3 tracks within 12 of the pin at [microns $px0] [microns $py0] on [$net getName]"
+            }
+            set reach [tcl::mathfunc::max {*}[lrange [lsort -integer $found] 0 1] $half_x]
+            lappend reaches $reach
+            if {$worst eq "" || $reach > [lindex $worst 0]} {
+                set worst [list $reach [$net getName] [microns $px0] [microns $py0]]
+            }
+        }
+    }
+    set sorted [lsort -integer $reaches]
+    set grid_step [$tech getManufacturingGrid]
+    set cut [expr {int(ceil(double([lindex $sorted end]) / $grid_step)) * $grid_step}]
+    puts [format "trunk guides: cut %.3f um from %d pins, median reach %.3f um, worst %.3f um on %s at %.2f %.2f" \
+        [microns $cut] [llength $reaches] [microns [lindex $sorted [expr {[llength $sorted] / 2}]]] \
+        [microns [lindex $worst 0]] {*}[lrange $worst 1 end]]
+    return $cut
+}
+
+# GUIDE CUT
+# Guides on met3 and above stay as the global router wrote them. A guide
+# below met3 is replaced by its overlaps with the net's pin windows, and
+# dropped where it overlaps none. Returns the number of guides cut.
+proc cut_trunk_guides {nets cut} {
+    set tech [ord::get_db_tech]
+    set lowest [[$tech findLayer met3] getRoutingLevel]
+    set count 0
+    foreach net $nets {
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        set windows [lmap pin [net_pin_boxes $net] {
+            lassign $pin x0 y0 x1 y1
+            list [expr {$x0 - $cut}] [expr {$y0 - $cut}] [expr {$x1 + $cut}] [expr {$y1 + $cut}]
+        }]
+        set kept {}
+        foreach guide $guides {
+            set layer [$guide getLayer]
+            set box [$guide getBox]
+            set item [list $layer [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+            if {[$layer getRoutingLevel] >= $lowest} {
+                lappend kept $item
+                continue
+            }
+            incr count
+            foreach window $windows {
+                lassign $window wx0 wy0 wx1 wy1
+                set x0 [expr {max($wx0, [$box xMin])}]
+                set y0 [expr {max($wy0, [$box yMin])}]
+                set x1 [expr {min($wx1, [$box xMax])}]
+                set y1 [expr {min($wy1, [$box yMax])}]
+                if {$x0 < $x1 && $y0 < $y1} {
+                    lappend kept [lreplace $item 2 5 $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+        $net clearGuides
+        foreach item [lsort -unique $kept] {
+            lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsConnectedToTerm $to_term
+            $guide setIsJumper $jumper
+        }
+    }
+    return $count
+}
+
+# LOW-LAYER KEEP-OUT
+# The detailed router leaves its guides where a short run below met3 is
+# cheaper than the climb to met3 and back, between pins of one net up to
+# about 15 um apart. While the trunk nets are routed alone, met1 and met2
+# are therefore obstructed everywhere outside their pin windows. Inside a
+# window, met1 is obstructed over every other net's pin, because a held
+# trunk wire there would leave that pin no access when the other nets are
+# routed. Returns the obstructions, which must go before any other net is
+# routed.
+proc low_keep_out {nets cut} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set windows {}
+    set edges [list [$die yMin] [$die yMax]]
+    foreach net $nets {
+        foreach pin [net_pin_boxes $net] {
+            lassign $pin x0 y0 x1 y1
+            set window [list [expr {max($x0 - $cut, [$die xMin])}] [expr {max($y0 - $cut, [$die yMin])}] \
+                [expr {min($x1 + $cut, [$die xMax])}] [expr {min($y1 + $cut, [$die yMax])}]]
+            lappend windows $window
+            lappend edges [lindex $window 1] [lindex $window 3]
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+    set windows [lsort -integer -index 1 $windows]
+    set obstructions {}
+
+    # Other nets' pins in the windows
+    set names {}
+    foreach net $nets {
+        dict set names [$net getName] 1
+    }
+    set bucket [dbu 10.0]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set gx [expr {[$box xMin] / $bucket}]} {$gx <= [$box xMax] / $bucket} {incr gx} {
+            for {set gy [expr {[$box yMin] / $bucket}]} {$gy <= [$box yMax] / $bucket} {incr gy} {
+                dict lappend cells $gx,$gy $inst
+            }
+        }
+    }
+    set met1 [$tech findLayer met1]
+    set pins {}
+    foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        for {set gx [expr {$wx0 / $bucket}]} {$gx <= $wx1 / $bucket} {incr gx} {
+            for {set gy [expr {$wy0 / $bucket}]} {$gy <= $wy1 / $bucket} {incr gy} {
+                if {![dict exists $cells $gx,$gy]} continue
+                foreach inst [dict get $cells $gx,$gy] {
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $names [$net getName]]} continue
+                        foreach geometry [$iterm getGeometries] {
+                            lassign $geometry layer rect
+                            if {[$layer getName] ni {li1 met1}} continue
+                            set x0 [$rect xMin]
+                            set y0 [$rect yMin]
+                            set x1 [$rect xMax]
+                            set y1 [$rect yMax]
+                            if {$x1 <= $wx0 || $x0 >= $wx1 || $y1 <= $wy0 || $y0 >= $wy1} continue
+                            dict set pins "$x0 $y0 $x1 $y1" 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    foreach pin [dict keys $pins] {
+        lappend obstructions [odb::dbObstruction_create $block $met1 {*}$pin]
+    }
+
+    foreach layer_name {met1 met2} {
+        set layer [$tech findLayer $layer_name]
+        foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+            set covered {}
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {$y0 > $low} break
+                if {$y1 >= $high} {
+                    lappend covered [list $x0 $x1]
+                }
+            }
+            set x [$die xMin]
+            foreach interval [lsort -integer -index 0 $covered] {
+                lassign $interval x0 x1
+                if {$x0 > $x} {
+                    lappend obstructions [odb::dbObstruction_create $block $layer $x $low $x0 $high]
+                }
+                set x [expr {max($x, $x1)}]
+            }
+            if {$x < [$die xMax]} {
+                lappend obstructions [odb::dbObstruction_create $block $layer $x $low [$die xMax] $high]
+            }
+        }
+    }
+    return $obstructions
+}
+
+# TRUNK NETS ALONE
+# Every other signal net is made special, which both routers leave out.
+# It loses its preferred access points, on which the detailed router
+# would stop when it writes its result back, and its guides, since the
+# router stops on a guide of a net that it does not route (DRT-0218).
+# Returns a dict of net name -> saved guides.
+proc leave_out_others {trunks} {
+    set names {}
+    foreach net $trunks {
+        dict set names [$net getName] 1
+    }
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $names [$net getName]]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        $net clearGuides
+        $net setSpecial
+        dict set others [$net getName] $guides
+    }
+    return $others
+}
+
+proc bring_back_others {others} {
+    set block [ord::get_db_block]
+    dict for {name guides} $others {
+        set net [$block findNet $name]
+        $net clearSpecial
+        foreach item $guides {
+            lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsConnectedToTerm $to_term
+            $guide setIsJumper $jumper
+        }
+    }
+}
+
+# Trunk nets that a router run will route, the held ones left out.
+proc free_trunk_nets {} {
+    return [lmap net [trunk_nets] {expr {[$net isSpecial] ? [continue] : $net}}]
+}
