@@ -45,20 +45,19 @@ if {$violations} {
     puts "antenna: [llength $diodes] diodes added; [grade3::assign_trunks] trunk nets on the rule"
     puts [format "time: diodes placed at %d s" [expr {[clock seconds] - $start}]]
 
-    # CLOCK NETS AT THE DIODES
-    # A clock net that gets a diode, or whose wire on li1 or met1 passes
-    # over a new diode's pin, cannot be held, since the router could not
-    # reach that pin. Left with its old wire, such a net ended open in
+    # TRUNK NETS AT THE DIODES
+    # Only the trunk nets are held, as in the route stage's signal pass,
+    # and the leaf nets are routed again with the signal nets. With the
+    # leaf wires held too, the router found no access point for a
+    # register's RESET_B pin (DRT-1231) in the first route with trunk pin
+    # windows. A trunk net that gets a diode, or whose wire on li1 or met1
+    # passes over a new diode's pin, cannot be held, since the router could
+    # not reach that pin. Left with its old wire, such a net ended open in
     # three places after the router reported no violation. Its wire is
     # destroyed and it is routed again from the global route.
-    set clock_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            lappend clock_nets $net
-        }
-    }
-    set free [nets_over_cells $clock_nets $diodes 0.5]
-    puts "antenna: [llength $free] clock nets at the diodes are routed again: $free"
+    set trunks [trunk_nets]
+    set free [nets_over_cells $trunks $diodes 0.5]
+    puts "antenna: [llength $free] trunk nets at the diodes are routed again: $free"
     global_route -start_incremental
     foreach name $free {
         set net [$block findNet $name]
@@ -69,7 +68,7 @@ if {$violations} {
     global_route -end_incremental -congestion_report_file $build/antenna_congestion.rpt
     puts "antenna: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
     set lost {}
-    foreach net $clock_nets {
+    foreach net $trunks {
         if {[$net getName] ni $free && [$net getWire] eq "NULL"} {
             lappend lost [$net getName]
         }
@@ -77,19 +76,19 @@ if {$violations} {
     # A clock net that the incremental route took up (clk_dsp_tap_139_net
     # in a trial of the ECO with slew sizing) has new guides and is routed again
     # like the nets above.
-    puts "antenna: [llength $lost] more clock nets taken up by the incremental global route are routed again: $lost"
+    puts "antenna: [llength $lost] more trunk nets taken up by the incremental global route are routed again: $lost"
     lappend free {*}$lost
 
-    # HELD CLOCK WIRES
+    # HELD TRUNK WIRES
     # The held set is chosen before the router runs, since a net taken out
     # of it between two router runs in one session has no pin access in the
     # second.
-    set held_nets [lmap net $clock_nets {expr {[$net getName] in $free ? [continue] : $net}}]
+    set held_nets [lmap net $trunks {expr {[$net getName] in $free ? [continue] : $net}}]
     write_def $build/route_held.def
     set patches [wire_patches $build/route_held.def [lmap net $held_nets {$net getName}]]
     set held [hold_wires $held_nets $patches]
     set keep [keep_out $held]
-    puts "antenna: [dict size $held] clock nets held, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
+    puts "antenna: [dict size $held] trunk nets held, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
     puts "antenna: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
     detailed_route -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
     puts [format "time: diodes routed at %d s" [expr {[clock seconds] - $start}]]
@@ -111,7 +110,7 @@ if {$violations} {
     remove_keep_out $keep
     set changed [release_wires $held]
     if {[llength $changed]} {
-        error "antenna: [llength $changed] clock nets changed while held: [lrange $changed 0 9]"
+        error "antenna: [llength $changed] trunk nets changed while held: [lrange $changed 0 9]"
     }
     check_placement -verbose
 
