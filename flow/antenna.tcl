@@ -6,6 +6,12 @@ source flow/trunk_guides.tcl
 # The reroute runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
 
+# The router looks for 12 access points a pin, not 3. A register's
+# RESET_B pin on met1 crossed the edge of a first-iteration worker with
+# all of its access points on the other side, and the router stopped
+# (DRT-1231). With 6 it stopped there too.
+set access_points 12
+
 read_db $build/route_drt.odb
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -47,14 +53,12 @@ if {$violations} {
 
     # TRUNK NETS AT THE DIODES
     # Only the trunk nets are held, as in the route stage's signal pass,
-    # and the leaf nets are routed again with the signal nets. With the
-    # leaf wires held too, the router found no access point for a
-    # register's RESET_B pin (DRT-1231) in the first route with trunk pin
-    # windows. A trunk net that gets a diode, or whose wire on li1 or met1
-    # passes over a new diode's pin, cannot be held, since the router could
-    # not reach that pin. Left with its old wire, such a net ended open in
-    # three places after the router reported no violation. Its wire is
-    # destroyed and it is routed again from the global route.
+    # and the leaf nets are routed again with the signal nets. A trunk net
+    # that gets a diode, or whose wire on li1 or met1 passes over a new
+    # diode's pin, cannot be held, since the router could not reach that
+    # pin. Left with its old wire, such a net ended open in three places
+    # after the router reported no violation. Its wire is destroyed and it
+    # is routed again from the global route.
     set trunks [trunk_nets]
     set free [nets_over_cells $trunks $diodes 0.5]
     puts "antenna: [llength $free] trunk nets at the diodes are routed again: $free"
@@ -90,7 +94,7 @@ if {$violations} {
     set keep [keep_out $held]
     puts "antenna: [dict size $held] trunk nets held, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
     puts "antenna: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
-    detailed_route -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -min_access_points $access_points -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
     puts [format "time: diodes routed at %d s" [expr {[clock seconds] - $start}]]
 
     # PINS LEFT OVER THE RULE
@@ -104,7 +108,7 @@ if {$violations} {
         set keep [keep_out $held]
         puts "antenna: round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
         puts "antenna: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
-        detailed_route -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+        detailed_route -min_access_points $access_points -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
     }
 
     remove_keep_out $keep

@@ -7,6 +7,10 @@ source flow/trunk_guides.tcl
 # The reroute runs on eight threads, pinned so that a rerun repeats.
 set_thread_count 8
 
+# Twelve access points a pin, as in the antenna stage, which stopped on
+# a long met1 pin with none inside a worker's box (DRT-1231) at 3.
+set access_points 12
+
 # The ECO runs twice. The first pass patches the routed database from its
 # extraction; the second patches the first pass's result from the
 # extraction of that result, where the nets that the first pass made are
@@ -466,7 +470,7 @@ set held [hold_wires $held_nets $patches]
 set keep [keep_out $held]
 puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
 puts "eco: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
-detailed_route -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -min_access_points $access_points -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break antenna rules again. The first round is the
 # global router's repair, once, as it asks when it reads detailed routes,
@@ -486,7 +490,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set keep [keep_out $held]
     puts "eco: antenna round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
     puts "eco: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
-    detailed_route -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -min_access_points $access_points -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "eco: [check_antennas -report_file $build/${tag}_antennas.txt] nets over the antenna rule after the last round"
 remove_keep_out $keep
