@@ -6,6 +6,8 @@ VIEW_FILES = $(VIEWS)/riverain_dfe.lef \
 	$(foreach model,$(VIEW_MODELS),$(VIEWS)/$(model).lib $(VIEWS)/$(model)_early.lib) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/riverain_dfe_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/riverain_dfe_$(mode).sdc)
+FUNC_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/riverain_dfe_$(corner).lib)
+SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/riverain_dfe_$(corner)_shift.lib)
 PORT_SLACKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/port_slacks/$(mode)_$(corner).tsv))
 MODEL_SOURCES = flow/views.tcl flow/timing_model.tcl flow/view_budgets.tcl grade3/grade3.tcl
 CLOCK_DB ?= $(BUILD)/final.odb
@@ -93,22 +95,23 @@ $(BUILD)/final.gds: $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(call stamps,flow/f
 $(VIEWS)/riverain_dfe.lef: $(BUILD)/final.gds $(call stamps,flow/views.tcl)
 	VIEW=lef $(OPENROAD) flow/views.tcl > $(BUILD)/views_lef.log 2>&1 || (tail -20 $(BUILD)/views_lef.log; exit 1)
 
-# The functional model's session extracts its corner, and the shift
-# model's session reads that SPEF. Each writes a late and an early file.
-$(VIEWS)/riverain_dfe_%_shift.lib: $(VIEWS)/riverain_dfe_%.spef $(VIEWS)/riverain_dfe_shift.sdc \
+# The functional model's session extracts its corner and writes the SPEF
+# before its Liberty, and the shift model's session reads that SPEF. Each
+# writes a late and an early file.
+$(SHIFT_MODELS): $(VIEWS)/riverain_dfe_%_shift.lib: $(VIEWS)/riverain_dfe_%.lib $(VIEWS)/riverain_dfe_shift.sdc \
 		$(call stamps,$(MODEL_SOURCES) constraints/shift.sdc)
 	VIEW=$*_shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*_shift.log 2>&1 || (tail -20 $(BUILD)/views_$*_shift.log; exit 1)
 	grep -h '^model ' $(BUILD)/views_$*_shift.log
 
-$(VIEWS)/riverain_dfe_%_early.lib: $(VIEWS)/riverain_dfe_%.lib
+$(FUNC_MODELS:.lib=_early.lib) $(SHIFT_MODELS:.lib=_early.lib): $(VIEWS)/riverain_dfe_%_early.lib: $(VIEWS)/riverain_dfe_%.lib
 	test -s $@
 
-$(VIEWS)/riverain_dfe_%.lib: $(BUILD)/final.gds $(VIEWS)/riverain_dfe_func.sdc $(call stamps,$(MODEL_SOURCES) constraints/func.sdc)
+$(FUNC_MODELS): $(VIEWS)/riverain_dfe_%.lib: $(BUILD)/final.gds $(VIEWS)/riverain_dfe_func.sdc $(call stamps,$(MODEL_SOURCES) constraints/func.sdc)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
 	grep -h '^model ' $(BUILD)/views_$*.log
 
 # The corner's session writes its SPEF beside the Liberty.
-$(VIEWS)/riverain_dfe_%.spef: $(VIEWS)/riverain_dfe_%.lib
+$(FUNC_MODELS:.lib=.spef): $(VIEWS)/riverain_dfe_%.spef: $(VIEWS)/riverain_dfe_%.lib
 	test -s $@
 
 $(VIEWS)/riverain_dfe_%.sdc: $(BUILD)/final.gds $(call stamps,flow/views.tcl constraints/%.sdc)

@@ -57,25 +57,30 @@ VIEWS_READ_FAULTS = $(BUILD)/faults/views_read
 
 views-read:
 	$(PYTHON_EXE) flow/views_read.py --views $(BUILD)/views --gds $(BUILD)/final.gds --netlist $(BUILD)/final.v \
-		--def $(BUILD)/final.def --pins doc/integration.rst --out $(VIEWS_READ)
+		--def $(BUILD)/final.def --pins doc/integration.rst --slacks $(BUILD)/port_slacks --out $(VIEWS_READ)
 
 # FAULT CASES
 # A test block of ten pins with its own views. The control must pass, and
 # each case must fail on its own check: a pin moved off the block edge, a
 # GDS pin and label moved with a wire in the open strip, a clock-to-output
-# arc over its budget, and a fast corner written with the slow delays.
+# arc over its budget, a fast corner written with the slow delays, and a
+# slow model without the grade derates against the block's port slacks.
+VIEWS_READ_FILES = riverain_dfe.lef riverain_dfe_func.sdc riverain_dfe_shift.sdc \
+	$(foreach corner,$(TIMING_CORNERS),$(foreach model,$(corner) $(corner)_shift,riverain_dfe_$(model).lib riverain_dfe_$(model)_early.lib))
+
 views_read_run = $(PYTHON_EXE) flow/views_read.py --views $(VIEWS_READ_FAULTS)/$(2) --gds $(VIEWS_READ_FAULTS)/$(3) \
 	--netlist $(VIEWS_READ_CASES)/riverain_dfe.v --def $(VIEWS_READ_CASES)/riverain_dfe.def \
-	--pins $(VIEWS_READ_FAULTS)/pins.rst --out $(VIEWS_READ_FAULTS)/$(1) > $(VIEWS_READ_FAULTS)/$(1).log 2>&1
+	--pins $(VIEWS_READ_FAULTS)/pins.rst --slacks $(VIEWS_READ_CASES)/slacks --out $(VIEWS_READ_FAULTS)/$(1) \
+	> $(VIEWS_READ_FAULTS)/$(1).log 2>&1
 
 views-read-fault:
 	mkdir -p $(VIEWS_READ_FAULTS)
 	python3 flow/pin_table.py $(VIEWS_READ_CASES)/riverain_dfe.def > $(VIEWS_READ_FAULTS)/pins.rst
 	$(PYTHON_EXE) $(VIEWS_READ_CASES)/make_gds.py $(VIEWS_READ_CASES)/riverain_dfe.lef $(VIEWS_READ_FAULTS)/block.gds
 	$(PYTHON_EXE) $(VIEWS_READ_CASES)/make_gds.py $(VIEWS_READ_CASES)/riverain_dfe.lef $(VIEWS_READ_FAULTS)/moved_pin.gds fault
-	for views in control pin_off_edge budget_miss corner_order; do \
+	for views in control pin_off_edge budget_miss corner_order no_derate; do \
 	  mkdir -p $(VIEWS_READ_FAULTS)/$$views.views; \
-	  for file in riverain_dfe.lef riverain_dfe_func.sdc $(foreach corner,$(TIMING_CORNERS),riverain_dfe_$(corner).lib); do \
+	  for file in $(VIEWS_READ_FILES); do \
 	    rm -f $(VIEWS_READ_FAULTS)/$$views.views/$$file; \
 	    ln -s $(abspath $(VIEWS_READ_CASES))/$$file $(VIEWS_READ_FAULTS)/$$views.views/$$file; \
 	  done; \
@@ -85,6 +90,9 @@ views-read-fault:
 	rm -f $(VIEWS_READ_FAULTS)/corner_order.views/riverain_dfe_ff_n40C_1v95.lib
 	sed 's/riverain_dfe_ss_100C_1v60/riverain_dfe_ff_n40C_1v95/' $(VIEWS_READ_CASES)/riverain_dfe_ss_100C_1v60.lib \
 		> $(VIEWS_READ_FAULTS)/corner_order.views/riverain_dfe_ff_n40C_1v95.lib
+	ln -sf $(abspath $(VIEWS_READ_CASES))/no_derate_ss_100C_1v60.lib $(VIEWS_READ_FAULTS)/no_derate.views/riverain_dfe_ss_100C_1v60.lib
+	ln -sf $(abspath $(VIEWS_READ_CASES))/no_derate_ss_100C_1v60_early.lib \
+		$(VIEWS_READ_FAULTS)/no_derate.views/riverain_dfe_ss_100C_1v60_early.lib
 	$(call views_read_run,control,control.views,block.gds) || (cat $(VIEWS_READ_FAULTS)/control.log; exit 1)
 	! $(call views_read_run,pin_off_edge,pin_off_edge.views,block.gds)
 	grep -h '^FAIL lef: pin smp_valid shape .* touches 0 block edges' $(VIEWS_READ_FAULTS)/pin_off_edge.log
@@ -95,7 +103,9 @@ views-read-fault:
 	grep -h '^FAIL timing_ss_100C_1v60: negative slack: sb_valid output setup' $(VIEWS_READ_FAULTS)/budget_miss.log
 	! $(call views_read_run,corner_order,corner_order.views,block.gds)
 	grep -h '^FAIL corners: sb_valid clock to output: ss .* not slow above fast' $(VIEWS_READ_FAULTS)/corner_order.log
-	@echo "views-read-fault: control passed, 4 fault cases failed on their own checks"
+	! $(call views_read_run,no_derate,no_derate.views,block.gds)
+	grep -h '^FAIL block: func ss_100C_1v60 smp_valid setup: .* outside ' $(VIEWS_READ_FAULTS)/no_derate.log
+	@echo "views-read-fault: control passed, 5 fault cases failed on their own checks"
 
 # Test block views from their description
 views-read-cases:

@@ -1,9 +1,10 @@
 source flow/setup.tcl
 source flow/names.tcl
 
-# VIEW is lef, a corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) or a
-# mode (func, shift). Each runs in a session of its own, since a timing
-# model written with several corners loaded takes the slow clock-to-output.
+# VIEW is lef, a mode (func, shift), a corner (ss_100C_1v60, tt_025C_1v80,
+# ff_n40C_1v95) for its functional model, or a corner with _shift for its
+# shift model. Each runs in a session of its own, since a timing model
+# written with several corners loaded takes the slow clock-to-output.
 set view $::env(VIEW)
 set views $build/views
 file mkdir $views
@@ -30,32 +31,70 @@ switch -glob $view {
         write_sdc -no_timestamp $views/${top}_$view.sdc
     }
     *_*_* {
-        read_liberty $cell_libs/sky130_fd_sc_hd__$view.lib
+        lassign [split $view _] process temperature voltage mode
+        set corner ${process}_${temperature}_$voltage
+        if {$mode eq ""} {
+            set mode func
+        }
+        set name [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${corner}_$mode"}]
+        read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
         read_srams
         source $platform/setRC.tcl
 
         # PARASITICS
-        set extreme [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $view]
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
-        write_spef $views/${top}_$view.spef
+        # The functional session extracts the corner, the shift session
+        # reads its SPEF.
+        if {$mode eq "func"} {
+            set extreme [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
+            write_spef $views/${top}_$corner.spef
+        }
         # The timer takes the wires only from a SPEF read back.
-        read_spef $views/${top}_$view.spef
+        read_spef $views/${top}_$corner.spef
 
         # TIMING MODEL
-        # The clock port's driving cell would count into every arc, so the
-        # model is written from a copy of the SDC without set_driving_cell.
-        set source [open constraints/func.sdc]
-        set copy [open $views/func_model.sdc w]
+        # The model is written from a copy of the mode's SDC without its
+        # driving cells, loads and port budgets, which the model writer
+        # would count into every arc or sets aside. The driving cells come
+        # back from the SDC view with their delay taken out.
+        set models $build/models
+        file mkdir $models
+        set source [open constraints/$mode.sdc]
+        set copy [open $models/$name.sdc w]
         while {[gets $source line] >= 0} {
-            if {[regexp {^\s*set_driving_cell\s} $line]} continue
+            if {[regexp {^\s*(set_driving_cell|set_load|set_input_delay|set_output_delay)\s} $line]} continue
             puts $copy $line
         }
         close $source
         close $copy
         set ::clock_tree_built 1
-        read_sdc $views/func_model.sdc
-        write_timing_model -library_name ${top}_$view -cell_name $top $views/${top}_$view.lib
+        read_sdc $models/$name.sdc
+        source flow/view_budgets.tcl
+        source flow/timing_model.tcl
+        lassign [timing_model::drive_inputs $views/${top}_$mode.sdc] driven wires
+        puts "model $name: $driven inputs driven as in the SDC view, $wires wires held at their ideal delay"
+        write_timing_model -library_name $name -cell_name $top $models/${name}_underated.lib
+
+        # DERATED ARCS
+        # write_timing_model sets every set_timing_derate aside while it
+        # writes, so each arc is found again with the timer, without the
+        # derates to hold the written model and with them for the files. The
+        # late file holds the late clock-to-output arcs, the early file the
+        # early ones, and both the same setup, hold and clock tree paths.
+        set inputs [timing_model::launch_inputs]
+        set derated [timing_model::figures $inputs]
+        unset_timing_derate
+        set nominal [timing_model::figures $inputs]
+        if {$derated eq $nominal} {
+            error "the figures with and without derates are the same: no derate in force"
+        }
+        foreach {side suffix} {late "" early _early} {
+            lassign [timing_model::write $models/${name}_underated.lib $views/$name$suffix.lib $name$suffix \
+                $nominal $derated $side] count worst
+            puts [format "model %s: %d tables derated, written model within %.4f ns of the timer without derates" \
+                $name$suffix $count $worst]
+        }
     }
     default {
         error "unknown view $view"

@@ -8,6 +8,7 @@ from pathlib import Path
 
 TOP = "riverain_dfe"
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
+MODES = ("func", "shift")
 ROUTING_LAYERS = ("met1", "met2", "met3", "met4")
 SCRIPT = Path(__file__).with_name("views_read.tcl")
 
@@ -294,10 +295,14 @@ def read_table(path):
         return {row["port"]: row for row in csv.DictReader(source, delimiter="\t")}
 
 
-def check_corners(part, out):
+def session_name(mode, corner):
+    return f"timing_{corner}" if mode == "func" else f"timing_{corner}_{mode}"
+
+
+def check_corners(part, out, mode):
     tables = {}
     for corner in CORNERS:
-        path = out / f"timing_{corner}.tsv"
+        path = out / f"{session_name(mode, corner)}.tsv"
         if not path.exists():
             part.fault(f"{path.name} is missing, so the corners cannot be compared")
             return
@@ -342,6 +347,106 @@ def check_corners(part, out):
         part.fault("no clock tree path or clock-to-output arc to compare")
 
 
+# MODELS AGAINST THE BLOCK
+# The wrapper's port slacks against the block's own, timed on the routed
+# netlist with its SPEF under the same budgets. The tolerance is derived in
+# the integration notes, section Hand-off views. An input's bound grows
+# with the driving cell's delay at the wrapper, which drives the net as one
+# lump. A clock that enters at more than one pin binds every arc to each
+# of them, so the wrapper may also fall short by the spread of its arrivals
+# at those pins.
+TOLERANCE = 0.010
+DRIVE_SHARE = 0.10
+
+
+def number(text):
+    return float(text) if text else None
+
+
+def pin_spread(model):
+    arrivals = {}
+    for row in model.values():
+        if row["class"] == "clock":
+            arrivals.setdefault(row["clock"], []).append((float(row["pin_early"]), float(row["pin_late"])))
+    spread = {}
+    for clock, pins in arrivals.items():
+        early = [pin[0] for pin in pins]
+        late = [pin[1] for pin in pins]
+        spread[clock] = max(max(early) - min(early), max(late) - min(late))
+    return spread
+
+
+def check_block(part, out, slacks):
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{mode} {corner}"
+            model_path = out / f"{session_name(mode, corner)}.tsv"
+            block_path = slacks / f"{mode}_{corner}.tsv"
+            missing = [str(path) for path in (model_path, block_path) if not path.exists()]
+            if missing:
+                part.fault(f"{name}: {', '.join(missing)} missing")
+                continue
+            model = read_table(model_path)
+            block = read_table(block_path)
+            try:
+                spread = pin_spread(model)
+            except (KeyError, ValueError):
+                part.fault(f"{name}: no clock pin arrivals in {model_path.name}")
+                continue
+            compared = 0
+            worst = None
+            skipped = []
+            model_only = []
+            for port in sorted(set(model) | set(block)):
+                if port in model and port not in block and model[port]["class"] == "no_arc":
+                    model_only.append(port)
+                    continue
+                if port not in model or port not in block:
+                    part.fault(f"{name} {port}: only in the {'block' if port in block else 'model'} table")
+                    continue
+                ours, theirs = model[port], block[port]
+                if "clock" in (ours["class"], theirs["class"]) or "constant" in (ours["class"], theirs["class"]):
+                    if ours["class"] != theirs["class"]:
+                        part.fault(f"{name} {port}: {ours['class']} in the model, {theirs['class']} in the block")
+                    continue
+                if not ours["clock"]:
+                    if ours["setup"] or ours["hold"]:
+                        skipped.append(port)
+                    continue
+                above = TOLERANCE + DRIVE_SHARE * (number(ours["drive"]) or 0.0)
+                below = above + spread.get(ours["clock"], 0.0)
+                for check in ("setup", "hold"):
+                    try:
+                        value, reference = number(ours[check]), number(theirs[check])
+                    except ValueError:
+                        part.fault(f"{name} {port} {check}: unparsed slack '{ours[check]}' or '{theirs[check]}'")
+                        continue
+                    if value is None and reference is None:
+                        continue
+                    if value is None or reference is None:
+                        part.fault(f"{name} {port} {check}: slack {ours[check] or 'none'} in the model, "
+                                   f"{theirs[check] or 'none'} in the block")
+                        continue
+                    compared += 1
+                    difference = value - reference
+                    if worst is None or abs(difference) > abs(worst[0]):
+                        worst = (difference, port, check, value, reference)
+                    if not -below <= difference <= above:
+                        part.fault(f"{name} {port} {check}: model {value:+.3f} ns, block {reference:+.3f} ns, "
+                                   f"{difference:+.3f} ns apart, outside -{below:.3f} to +{above:.3f} ns")
+            if not compared:
+                part.fault(f"{name}: no port slack to compare")
+                continue
+            difference, port, check, value, reference = worst
+            spreads = ", ".join(f"{clock} {value:.3f}" for clock, value in sorted(spread.items()))
+            part.note(f"{name}: {compared} port slacks compared, farthest {port} {check} {difference:+.3f} ns "
+                      f"(model {value:+.3f}, block {reference:+.3f}); clock pin spread {spreads} ns")
+            if model_only:
+                part.note(f"{name}: model pins without arcs that the block does not time: {', '.join(model_only)}")
+            if skipped:
+                part.note(f"{name}: not compared, no budget against a clock: {', '.join(skipped)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views as a parent design would.")
     parser.add_argument("--views", type=Path, required=True)
@@ -349,6 +454,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--pins", type=Path, required=True)
+    parser.add_argument("--slacks", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
     out = arguments.out
@@ -375,14 +481,22 @@ def main():
     results.append(gds.finish())
 
     # PART C, THE TIMING MODELS AGAINST THE PORT BUDGETS
-    for corner in CORNERS:
-        results.append(run_session(f"timing_{corner}", out, {
-            "VIEWS_READ_PART": "timing", "VIEWS_READ_OUT": str(out), "VIEWS_READ_CORNER": corner,
-            "VIEWS_READ_LIB": str(arguments.views / f"{TOP}_{corner}.lib"),
-            "VIEWS_READ_SDC": str(arguments.views / f"{TOP}_func.sdc")}, ["sta", "-no_init", "-exit"]))
-    corners = Part("corners", out)
-    check_corners(corners, out)
-    results.append(corners.finish())
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{TOP}_{corner}" if mode == "func" else f"{TOP}_{corner}_{mode}"
+            results.append(run_session(session_name(mode, corner), out, {
+                "VIEWS_READ_PART": "timing", "VIEWS_READ_OUT": str(out), "VIEWS_READ_CORNER": corner,
+                "VIEWS_READ_MODE": mode, "VIEWS_READ_LIB": str(arguments.views / f"{name}.lib"),
+                "VIEWS_READ_EARLY": str(arguments.views / f"{name}_early.lib"),
+                "VIEWS_READ_SDC": str(arguments.views / f"{TOP}_{mode}.sdc")}, ["sta", "-no_init", "-exit"]))
+        corners = Part("corners" if mode == "func" else f"corners_{mode}", out)
+        check_corners(corners, out, mode)
+        results.append(corners.finish())
+
+    # PART D, THE TIMING MODELS AGAINST THE BLOCK
+    block = Part("block", out)
+    check_block(block, out, arguments.slacks)
+    results.append(block.finish())
 
     verdict = "PASS" if all(results) else "FAIL"
     print(f"views-read: {verdict}, {results.count(False)} of {len(results)} parts failed, summaries in {out}")

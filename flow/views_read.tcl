@@ -3,6 +3,9 @@ set out $::env(VIEWS_READ_OUT)
 set label $part
 if {$part eq "timing"} {
     set label timing_$::env(VIEWS_READ_CORNER)
+    if {$::env(VIEWS_READ_MODE) ne "func"} {
+        append label _$::env(VIEWS_READ_MODE)
+    }
 }
 set summary $out/$label.txt
 set top riverain_dfe
@@ -76,26 +79,7 @@ proc write_wrapper {path ports} {
     close $file
 }
 
-# The rising min and max clock tree path of a clock pin, read from the
-# Liberty text since the timer keeps them off its graph.
-proc tree_path {text pin} {
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} { set start [string first "pin($pin)" $text] }
-    if {$start < 0} { return "" }
-    set depth 0
-    for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
-        switch -- [string index $text $index] {
-            "\{" { incr depth }
-            "\}" { if {[incr depth -1] == 0} break }
-        }
-    }
-    set body [string range $text $start $index]
-    if {![regexp {min_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $body -> early]
-        || ![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $body -> late]} {
-        return ""
-    }
-    return [list $early $late]
-}
+source [file join [file dirname [info script]] view_budgets.tcl]
 
 # Port names in an SDC object list such as [get_ports {smp_data[0]}].
 proc port_names {targets} {
@@ -413,8 +397,13 @@ switch $part {
     timing {
         set corner $::env(VIEWS_READ_CORNER)
         set lib $::env(VIEWS_READ_LIB)
+        set early $::env(VIEWS_READ_EARLY)
         read_liberty $kit/lib/sky130_fd_sc_hd__$corner.lib
-        read_liberty $lib
+        if {![file readable $early]} {
+            fault "no early model $early"
+            finish
+        }
+        read_liberty -max $lib
 
         # WRAPPER FROM THE LIBERTY
         set cell [get_lib_cells -quiet */$top]
@@ -438,8 +427,9 @@ switch $part {
             }
         }
         $iterator finish
-        write_wrapper $out/top_timing_$corner.v $ports
-        read_verilog $out/top_timing_$corner.v
+        read_liberty -min $early
+        write_wrapper $out/top_$label.v $ports
+        read_verilog $out/top_$label.v
         link_design views_read_top
 
         set file [open $lib]
@@ -449,40 +439,45 @@ switch $part {
         # SDC VIEW AT THE WRAPPER
         # Port budgets name a register clock pin inside the block as their
         # reference. At the wrapper the reference becomes the block's clock
-        # pin plus the middle of the model's clock tree paths, and derates
-        # on cells inside the block are dropped.
-        set file [open $::env(VIEWS_READ_SDC)]
-        set text [string map [list "\\\n" " "] [read $file]]
-        close $file
+        # pin plus the middle of the model's clock tree paths. Derates on
+        # cells inside the block and exceptions on its pins are dropped,
+        # since the model's arcs hold them.
         set clock_ports {}
         set insertion {}
         set constants {}
         set budget_clock {}
         set dropped 0
-        foreach line [split $text \n] {
+        set exceptions 0
+        foreach line [sdc_lines $::env(VIEWS_READ_SDC)] {
             if {[regexp {^\s*(#.*)?$} $line] || [regexp {^current_design\s} $line]} continue
-            if {[regexp {^create_clock -name (\S+) .*\[get_ports \{?(\w+)\}?\]\s*$} $line -> clock port]} {
-                dict set clock_ports $clock $port
-                set tree [tree_path $liberty $port]
-                if {$tree eq ""} {
-                    fault "no rising min and max clock tree path on clock pin $port"
-                    set tree {0.0 0.0}
+            set clock [view_clock $line]
+            if {$clock ne ""} {
+                lassign $clock clock names
+                dict set clock_ports $clock $names
+                foreach port $names {
+                    set tree [tree_path $liberty $port]
+                    if {$tree eq ""} {
+                        fault "no rising min and max clock tree path on clock pin $port"
+                        set tree {0.0 0.0}
+                    }
+                    dict set insertion $clock $port $tree
                 }
-                dict set insertion $clock $tree
-                note "clock $clock at $port: clock tree path [lindex $tree 0] to [lindex $tree 1] ns, reference [format %.3f [expr {([lindex $tree 0] + [lindex $tree 1]) / 2}]] ns"
+                set tree [dict get $insertion $clock [lindex $names 0]]
+                note "clock $clock at [join $names {, }]: clock tree path [lindex $tree 0] to [lindex $tree 1] ns, reference [tree_reference $tree] ns"
                 eval $line
                 continue
             }
-            if {[regexp {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{?([^\}\]\s]+)\}?\] (-min|-max) -add_delay -reference_pin \[get_pins \{[^\}]*\}\] (\[get_ports .*\])\s*$} $line -> command value clock side targets]} {
+            set budget [view_budget $line]
+            if {$budget ne ""} {
+                lassign $budget command value clock side targets
                 if {![dict exists $insertion $clock]} {
                     fault "budget against unknown clock $clock: $line"
                     continue
                 }
-                lassign [dict get $insertion $clock] early late
-                set reference [expr {($early + $late) / 2}]
-                set value [expr {$command eq "set_input_delay" ? $value + $reference : $value - $reference}]
+                set port [lindex [dict get $clock_ports $clock] 0]
+                set value [budget_at_clock_pin $budget [tree_reference [dict get $insertion $clock $port]]]
                 $command $value -clock [get_clocks $clock] $side -add_delay \
-                    -reference_pin [get_pins u_block/[dict get $clock_ports $clock]] {*}[eval list $targets]
+                    -reference_pin [get_pins u_block/$port] {*}[eval list $targets]
                 foreach port [port_names $targets] {
                     dict set budget_clock $port $clock
                 }
@@ -491,6 +486,11 @@ switch $part {
             if {[regexp {^set_timing_derate .*\[get_lib_cells \{?([^\}\]]+)\}?\]\s*$} $line -> lib_cells]
                 && ![llength [get_lib_cells -quiet $lib_cells]]} {
                 incr dropped
+                continue
+            }
+            if {[regexp {^set_(false_path|multicycle_path|max_delay|min_delay)\M} $line]
+                && [regexp {\[get_pins\M} $line] && ![regexp {\[get_(cells|nets)\M} $line]} {
+                incr exceptions
                 continue
             }
             if {[regexp {\[get_(pins|cells|nets)\M} $line]} {
@@ -504,8 +504,14 @@ switch $part {
                 fault "SDC line fails at the wrapper: [string range $line 0 160]: $message"
             }
         }
-        note "corner $corner, Liberty $lib"
-        note "SDC $::env(VIEWS_READ_SDC): [llength $constants] constant ports, $dropped derates on cells inside the block dropped"
+
+        # The model's arcs carry the grade derates, so the SDC's own must
+        # not scale them again.
+        foreach edge {-early -late} {
+            set_timing_derate -cell_delay $edge 1.0 [get_lib_cells */$top]
+        }
+        note "mode $::env(VIEWS_READ_MODE), corner $corner, late Liberty $lib, early Liberty $early"
+        note "SDC $::env(VIEWS_READ_SDC): [llength $constants] constant ports, $dropped derates on cells and $exceptions exceptions on pins inside the block dropped"
         if {![dict size $clock_ports]} {
             fault "the SDC creates no clock"
         }
@@ -518,10 +524,14 @@ switch $part {
         foreach edge [concat {*}[get_timing_edges -of_objects [get_cells u_block]]] {
             dict lappend arcs [get_full_name [get_property $edge to_pin]] $edge
         }
-        set table [open $out/timing_$corner.tsv w]
-        puts $table [join {port direction class clock setup hold window_setup window_hold clock_to_output tree_min tree_max} \t]
-        dict for {clock tree} $insertion {
-            puts $table [join [list [dict get $clock_ports $clock] input clock $clock "" "" "" "" "" {*}$tree] \t]
+        set table [open $out/$label.tsv w]
+        puts $table [join {port direction class clock setup hold window_setup window_hold clock_to_output tree_min tree_max
+            pin_early pin_late drive} \t]
+        dict for {clock trees} $insertion {
+            dict for {port tree} $trees {
+                set arrivals [lmap side {min max} {get_property [get_pins u_block/$port] arrival_${side}_rise}]
+                puts $table [join [list $port input clock $clock "" "" "" "" "" {*}$tree {*}$arrivals ""] \t]
+            }
         }
         set counts {}
         set worst {}
@@ -529,7 +539,7 @@ switch $part {
         set unchecked {}
         set without_arcs {}
         foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
-            if {$port in [dict values $clock_ports]} continue
+            if {$port in [concat {*}[dict values $clock_ports]]} continue
             set direction [get_property [get_ports $port] direction]
             set clock ""
             set slacks {setup "" hold "" window_setup "" window_hold ""}
@@ -545,7 +555,8 @@ switch $part {
                 set half 0.0
                 if {[dict exists $budget_clock $port]} {
                     set clock [dict get $budget_clock $port]
-                    set half [expr {([lindex [dict get $insertion $clock] 1] - [lindex [dict get $insertion $clock] 0]) / 2}]
+                    set tree [dict get $insertion $clock [lindex [dict get $clock_ports $clock] 0]]
+                    set half [expr {([lindex $tree 1] - [lindex $tree 0]) / 2}]
                 }
                 if {$direction eq "output"} {
                     set delay 0.0
@@ -575,7 +586,14 @@ switch $part {
                 }
             }
             dict incr counts "$direction $class"
-            puts $table [join [list $port $direction $class $clock {*}[dict values $slacks] $delay "" ""] \t]
+            set drive ""
+            if {$direction eq "input" && $class eq "timed"} {
+                set drive 0.0
+                foreach edge [get_timing_edges -from [get_ports $port] -to [get_pins u_block/$port]] {
+                    set drive [expr {max($drive, [get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+                }
+            }
+            puts $table [join [list $port $direction $class $clock {*}[dict values $slacks] $delay "" "" "" "" $drive] \t]
         }
         close $table
 
@@ -619,7 +637,7 @@ switch $part {
 
         # Reports of the worst path of each check, for the record.
         foreach side {max min} {
-            report_checks -path_delay $side -format full_clock_expanded -digits 3 > $out/timing_${corner}_$side.rpt
+            report_checks -path_delay $side -format full_clock_expanded -digits 3 > $out/${label}_$side.rpt
         }
         finish
     }

@@ -4,9 +4,13 @@ from pathlib import Path
 
 # python3 tests/cases/views_read/make_cases.py OUT
 # Writes the test block's views into OUT: LEF, DEF of the die and pins,
-# netlist, functional SDC, a timing model for each corner, and the fault
-# inputs pin_off_edge.lef (smp_valid 3 um in from the west edge) and
-# budget_miss_ss_100C_1v60.lib (sb_valid 6.4 ns late at ss).
+# netlist, the SDC of each mode, a late and an early timing model for each
+# mode and corner, the block's own port slacks under the same budgets in
+# OUT/slacks, and the fault inputs pin_off_edge.lef (smp_valid 3 um in from
+# the west edge), budget_miss_ss_100C_1v60.lib (sb_valid 6.4 ns late at ss)
+# and no_derate_ss_100C_1v60.lib with its early file (every figure of the
+# functional ss model over the late cell derate, as a model written without
+# the grade derates would be).
 
 GENERATOR = "tests/cases/views_read/make_cases.py"
 TOP = "riverain_dfe"
@@ -43,13 +47,18 @@ SUPPLY_SIZE = (4000, 1600)
 
 # CLOCKS
 # Period, uncertainty, register clock pin inside the block that the port
-# budgets refer to, input and output budget; all in ns.
+# budgets refer to, input and output budget; all in ns. In shift mode one
+# clock enters at both clock pins.
 CLOCKS = {
     "clk_dsp": {"period": 12.82, "setup": 0.4, "hold": 0.05,
                 "reference": "u_buf_b1/capture0[10]$_DFF_P_/CLK", "input": 5.1, "output": 5.8},
     "hclk": {"period": 19.23, "setup": 0.6, "hold": 0.05,
              "reference": "u_ahb/window_address[4]$_DFFE_PP_/CLK", "input": 9.6, "output": 9.6},
 }
+
+SHIFT_CLOCK = {"name": "scan_clk", "period": 40.0, "setup": 0.4, "hold": 0.05, "pins": ("clk_dsp", "hclk"),
+               "reference": "u_buf_b1/capture0[10]$_DFF_P_/CLK", "input": 10.0, "output": 10.0}
+SHIFT_EXCEPTION = "u_buf_b1/capture0[3]$_SDFF_PP0_/D"
 
 # SDC ENVIRONMENT AND DERATES
 OUTPUT_LOAD = 0.01
@@ -94,6 +103,20 @@ LOAD_DELAY = {
     "ff_n40C_1v95": (0.0, 0.007, 0.0248, 0.0734, 0.2121, 0.6037, 1.7302),
 }
 
+# Early clock-to-output against late, the ratio of the cell derates
+EARLY = 0.95 / 1.134
+
+# Delay of the wrapper's sky130_fd_sc_hd__buf_2 into an input pin of the
+# model (0.0021 pF, zero input transition), rise and fall in ns at each
+# corner, read back from the control's wrapper session. The wrapper
+# derates it as a net, late 1.05 and early 0.95.
+BUF2 = {
+    "ss_100C_1v60": (0.02321, 0.01113),
+    "tt_025C_1v80": (0.01342, 0.00599),
+    "ff_n40C_1v95": (0.00935, 0.00399),
+}
+NET_DERATES = (0.95, 1.05)
+
 # Output slews, the same at every corner
 RISE_TRANSITION = (0.03728, 0.05276, 0.09882, 0.23635, 0.63289, 1.75906, 5.00052)
 FALL_TRANSITION = (0.02865, 0.03873, 0.06595, 0.14464, 0.38005, 1.06293, 2.98315)
@@ -101,6 +124,7 @@ FALL_TRANSITION = (0.02865, 0.03873, 0.06595, 0.14464, 0.38005, 1.06293, 2.98315
 # FAULTS
 PIN_OFF_EDGE = ("smp_valid", 3000)
 BUDGET_MISS = ("ss_100C_1v60", "sb_valid", 6.4)
+NO_DERATE = ("ss_100C_1v60", 1.134)
 
 
 def fail(message):
@@ -201,11 +225,29 @@ def write_netlist(path):
 
 
 # SDC
-def write_sdc(path):
+def mode_clocks(mode):
+    if mode == "func":
+        return {clock: dict(values, pins=(clock,)) for clock, values in CLOCKS.items()}
+    return {SHIFT_CLOCK["name"]: SHIFT_CLOCK}
+
+
+def budget_clock(mode, clock):
+    return clock if mode == "func" else SHIFT_CLOCK["name"]
+
+
+def write_sdc(path, mode):
+    clocks = mode_clocks(mode)
     lines = [f"current_design {TOP}", "#" * 79, "# Timing Constraints", "#" * 79]
-    for clock, values in sorted(CLOCKS.items()):
-        lines += [f"create_clock -name {clock} -period {values['period']:.4f} [get_ports {{{clock}}}]",
-                  f"set_clock_uncertainty -setup {values['setup']:.4f} {clock}",
+    for clock, values in sorted(clocks.items()):
+        pins = values["pins"]
+        if len(pins) == 1:
+            lines.append(f"create_clock -name {clock} -period {values['period']:.4f} [get_ports {{{pins[0]}}}]")
+        else:
+            lines += [f"create_clock -name {clock} -period {values['period']:.4f} \\",
+                      f"    [list [get_ports {{{pins[0]}}}]\\"]
+            lines += [f"          [get_ports {{{pin}}}]\\" for pin in pins[1:-1]]
+            lines.append(f"          [get_ports {{{pins[-1]}}}]]")
+        lines += [f"set_clock_uncertainty -setup {values['setup']:.4f} {clock}",
                   f"set_clock_uncertainty -hold {values['hold']:.4f} {clock}",
                   f"set_propagated_clock [get_clocks {{{clock}}}]"]
     pins = sorted(pin for pin in signal_pins() if pin[4])
@@ -213,18 +255,23 @@ def write_sdc(path):
         for name, pin_direction, _, _, clock in pins:
             if pin_direction != direction:
                 continue
-            for side, value in (("min", 0.0), ("max", CLOCKS[clock][direction])):
+            clock = budget_clock(mode, clock)
+            values = clocks[clock]
+            for side, value in (("min", 0.0), ("max", values[direction])):
                 lines.append(f"{command} {value:.4f} -clock [get_clocks {{{clock}}}] -{side} -add_delay "
-                             f"-reference_pin [get_pins {{{CLOCKS[clock]['reference']}}}] [get_ports {{{name}}}]")
+                             f"-reference_pin [get_pins {{{values['reference']}}}] [get_ports {{{name}}}]")
 
-    # Clock crossings bounded by the shorter period
-    crossing = min(values["period"] for values in CLOCKS.values())
-    pairs = [(first, second) for first in sorted(CLOCKS) for second in sorted(CLOCKS) if first != second]
-    for first, second in pairs:
-        lines += ["set_max_delay -ignore_clock_latency\\", f"    -from [get_clocks {{{first}}}]\\",
-                  f"    -to [get_clocks {{{second}}}] {crossing:.4f}"]
-    for first, second in pairs:
-        lines += ["set_false_path -hold\\", f"    -from [get_clocks {{{first}}}]\\", f"    -to [get_clocks {{{second}}}]"]
+    if mode == "func":
+        # Clock crossings bounded by the shorter period
+        crossing = min(values["period"] for values in CLOCKS.values())
+        pairs = [(first, second) for first in sorted(CLOCKS) for second in sorted(CLOCKS) if first != second]
+        for first, second in pairs:
+            lines += ["set_max_delay -ignore_clock_latency\\", f"    -from [get_clocks {{{first}}}]\\",
+                      f"    -to [get_clocks {{{second}}}] {crossing:.4f}"]
+        for first, second in pairs:
+            lines += ["set_false_path -hold\\", f"    -from [get_clocks {{{first}}}]\\", f"    -to [get_clocks {{{second}}}]"]
+    else:
+        lines += ["set_false_path\\", f"    -to [list [get_pins {{{SHIFT_EXCEPTION}}}]]"]
 
     lines += ["#" * 79, "# Environment", "#" * 79]
     for name, direction, *_ in sorted(signal_pins()):
@@ -239,7 +286,7 @@ def write_sdc(path):
     lines += [f"set_timing_derate {derate} [get_lib_cells {{{MACRO}}}]" for derate in MACRO_DERATES]
 
     lines += ["#" * 79, "# Design Rules", "#" * 79, f"set_max_transition {MAX_TRANSITION:.4f} [current_design]"]
-    lines += [f"set_max_transition -clock_path {CLOCK_TRANSITION:.4f} [get_clocks {{{clock}}}]" for clock in sorted(CLOCKS)]
+    lines += [f"set_max_transition -clock_path {CLOCK_TRANSITION:.4f} [get_clocks {{{clock}}}]" for clock in sorted(clocks)]
     write(path, "#", lines)
 
 
@@ -295,36 +342,64 @@ def table(kind, values, index):
             f'          values("{",".join(f"{value:.5f}" for value in values)}");', "        }"]
 
 
-def pin_lines(corner, name, base, direction, clock, delays, index):
+def pin_lines(model, name, base, direction, clock, delays, index):
+    corner, mode, factor = model["corner"], model["mode"], model["scale"]
+    related = [clock] if mode == "func" else list(SHIFT_CLOCK["pins"])
     if name in CLOCKS:
         lines = [f'    pin("{name}") {{', "      direction : input;", "      clock : true;",
                  f"      capacitance : {CLOCK_CAPACITANCE:.4f};"]
-        for kind, value in zip(("min_clock_tree_path", "max_clock_tree_path"), TREE[corner][name]):
+        tree = TREE[corner][name if mode == "func" else SHIFT_CLOCK["pins"][0]]
+        for kind, value in zip(("min_clock_tree_path", "max_clock_tree_path"), tree):
             lines += ["      timing() {", "        timing_sense : positive_unate;", f"        timing_type : {kind};"]
-            lines += scalar("cell_rise", value) + scalar("cell_fall", value) + ["      }"]
+            lines += scalar("cell_rise", value * factor) + scalar("cell_fall", value * factor) + ["      }"]
         return lines + ["    }"]
     if direction == "output":
-        lines = [f'    pin("{name}") {{', "      direction : output;", "      capacitance : 0.0000;", "      timing() {",
-                 f'        related_pin : "{clock}";', "        timing_type : rising_edge;"]
-        cell = [delays[base] + rise for rise in LOAD_DELAY[corner]]
-        lines += table("cell_rise", cell, index) + table("rise_transition", RISE_TRANSITION, index)
-        lines += table("cell_fall", cell, index) + table("fall_transition", FALL_TRANSITION, index)
-        return lines + ["      }", "    }"]
+        lines = [f'    pin("{name}") {{', "      direction : output;", "      capacitance : 0.0000;"]
+        cell = [value * factor * model["launch"] for value in launch_table(corner, base, delays)]
+        for pin in related:
+            lines += ["      timing() {", f'        related_pin : "{pin}";', "        timing_type : rising_edge;"]
+            lines += table("cell_rise", cell, index) + table("rise_transition", RISE_TRANSITION, index)
+            lines += table("cell_fall", cell, index) + table("fall_transition", FALL_TRANSITION, index)
+            lines.append("      }")
+        return lines + ["    }"]
     lines = [f'    pin("{name}") {{', "      direction : input;", f"      capacitance : {INPUT_CAPACITANCE:.4f};"]
-    hold_rise, hold_fall, setup_rise, setup_fall = (value * CHECK_SCALE[corner] for value in CHECKS[base])
-    for kind, rise, fall in (("hold_rising", hold_rise, hold_fall), ("setup_rising", setup_rise, setup_fall)):
-        lines += ["      timing() {", f'        related_pin : "{clock}";', f"        timing_type : {kind};"]
-        lines += scalar("rise_constraint", rise) + scalar("fall_constraint", fall) + ["      }"]
+    hold_rise, hold_fall, setup_rise, setup_fall = (value * factor for value in checks(corner, base))
+    for pin in related:
+        for kind, rise, fall in (("hold_rising", hold_rise, hold_fall), ("setup_rising", setup_rise, setup_fall)):
+            lines += ["      timing() {", f'        related_pin : "{pin}";', f"        timing_type : {kind};"]
+            lines += scalar("rise_constraint", rise) + scalar("fall_constraint", fall) + ["      }"]
     return lines + ["    }"]
 
 
-def write_liberty(path, corner, fault=None):
+def checks(corner, base):
+    return [value * CHECK_SCALE[corner] for value in CHECKS[base]]
+
+
+# In shift mode both trees are balanced to clk_dsp's, so every output
+# launches as sb_valid does.
+def mode_launch(corner, mode):
+    if mode == "func":
+        return dict(LAUNCH[corner])
+    return {port: LAUNCH[corner]["sb_valid"] for port in LAUNCH[corner]}
+
+
+def launch_table(corner, base, delays):
+    return [delays[base] + rise for rise in LOAD_DELAY[corner]]
+
+
+# MODEL
+# The late file of a mode and corner carries the late clock-to-output, the
+# early file the early one; scale stands in for missing derates.
+def write_liberty(path, corner, mode="func", side="late", fault=None):
     temperature, voltage = corner_conditions(corner)
     index = ",  ".join(f"{load:.5f}" for load in LOADS)
-    delays = dict(LAUNCH[corner])
+    delays = mode_launch(corner, mode)
     if fault == "budget_miss":
         delays[BUDGET_MISS[1]] += BUDGET_MISS[2]
-    lines = LIBRARY_HEAD.format(library=f"{TOP}_{corner}", temperature=temperature, voltage=voltage,
+    model = {"corner": corner, "mode": mode, "launch": 1.0 if side == "late" else EARLY,
+             "scale": 1.0 / NO_DERATE[1] if fault == "no_derate" else 1.0}
+    library = f"{TOP}_{corner}" + ("" if mode == "func" else f"_{mode}") + ("" if side == "late" else "_early")
+    lines = LIBRARY_HEAD.format(library=library, temperature=temperature, voltage=voltage,
                                 index=index).split("\n")
     buses = [port for port in PORTS if len(port[3]) > 1]
     for name, _, _, centres, _ in buses:
@@ -333,7 +408,7 @@ def write_liberty(path, corner, fault=None):
     lines += ["", f'  cell ("{TOP}") {{']
     for name, direction, _, centres, clock in PORTS:
         if len(centres) == 1:
-            lines += pin_lines(corner, name, name, direction, clock, delays, index)
+            lines += pin_lines(model, name, name, direction, clock, delays, index)
 
     # Supplies ground first, as in the hand-off model
     for name, _, _ in sorted(SUPPLIES, key=lambda supply: supply[1] != "GROUND"):
@@ -342,10 +417,48 @@ def write_liberty(path, corner, fault=None):
         lines += [f'    bus("{name}") {{', f"      bus_type : {name};", f"      direction : {direction};",
                   "      capacitance : 0.0000;"]
         for bit in reversed(range(len(centres))):
-            lines += pin_lines(corner, f"{name}[{bit}]", name, direction, clock, delays, index)
+            lines += pin_lines(model, f"{name}[{bit}]", name, direction, clock, delays, index)
         lines.append("    }")
     lines += ["  }", "", "}"]
     write(path, "/*", lines)
+
+
+# BLOCK PORT SLACKS
+# What the block's own session writes for the test block: each budget
+# counted from the clock pin plus the middle of the clock tree paths, with
+# the driving cell's delay into each input pin. The common clock path to
+# the block's pin cancels, so the clock pin's own arrival drops out.
+def interpolate(axis, values, at):
+    for index in range(1, len(axis)):
+        if at <= axis[index] or index == len(axis) - 1:
+            x0, x1, y0, y1 = axis[index - 1], axis[index], values[index - 1], values[index]
+            return y0 + (y1 - y0) * (at - x0) / (x1 - x0)
+
+
+def write_slacks(path, corner, mode):
+    clocks = mode_clocks(mode)
+    early_net, late_net = NET_DERATES
+    rows = [("port", "direction", "class", "setup", "hold")]
+    for name, direction, _, _, clock in sorted(signal_pins()):
+        if name in CLOCKS:
+            rows.append((name, direction, "clock", "", ""))
+            continue
+        values = clocks[budget_clock(mode, clock)]
+        tree = TREE[corner][values["pins"][0]]
+        reference = round((tree[0] + tree[1]) / 2, 5)
+        base = name.split("[")[0]
+        if direction == "input":
+            hold_rise, hold_fall, setup_rise, setup_fall = checks(corner, base)
+            setup = min(values["period"] - values["setup"] - reference - values["input"] - late_net * drive - margin
+                        for drive, margin in zip(BUF2[corner], (setup_rise, setup_fall)))
+            hold = min(reference + early_net * drive - margin - values["hold"]
+                       for drive, margin in zip(BUF2[corner], (hold_rise, hold_fall)))
+        else:
+            late = interpolate(LOADS, launch_table(corner, base, mode_launch(corner, mode)), OUTPUT_LOAD)
+            setup = values["period"] + reference - values["output"] - values["setup"] - late
+            hold = EARLY * late - reference - values["hold"]
+        rows.append((name, direction, "timed", f"{setup:.4f}", f"{hold:.4f}"))
+    path.write_text("".join("\t".join(row) + "\n" for row in rows))
 
 
 # FILES
@@ -361,15 +474,21 @@ def main():
     if len(sys.argv) != 2:
         fail("usage: make_cases.py OUT")
     out = Path(sys.argv[1])
-    out.mkdir(parents=True, exist_ok=True)
+    (out / "slacks").mkdir(parents=True, exist_ok=True)
     write_lef(out / f"{TOP}.lef")
     write_lef(out / "pin_off_edge.lef", "pin_off_edge")
     write_def(out / f"{TOP}.def")
     write_netlist(out / f"{TOP}.v")
-    write_sdc(out / f"{TOP}_func.sdc")
-    for corner in CORNERS:
-        write_liberty(out / f"{TOP}_{corner}.lib", corner)
-    write_liberty(out / f"budget_miss_{BUDGET_MISS[0]}.lib", BUDGET_MISS[0], "budget_miss")
+    for mode in ("func", "shift"):
+        write_sdc(out / f"{TOP}_{mode}.sdc", mode)
+        for corner in CORNERS:
+            name = f"{TOP}_{corner}" + ("" if mode == "func" else f"_{mode}")
+            write_liberty(out / f"{name}.lib", corner, mode)
+            write_liberty(out / f"{name}_early.lib", corner, mode, "early")
+            write_slacks(out / "slacks" / f"{mode}_{corner}.tsv", corner, mode)
+    write_liberty(out / f"budget_miss_{BUDGET_MISS[0]}.lib", BUDGET_MISS[0], fault="budget_miss")
+    write_liberty(out / f"no_derate_{NO_DERATE[0]}.lib", NO_DERATE[0], fault="no_derate")
+    write_liberty(out / f"no_derate_{NO_DERATE[0]}_early.lib", NO_DERATE[0], side="early", fault="no_derate")
 
 
 if __name__ == "__main__":

@@ -53,7 +53,7 @@ Open, each with its figure and cause in `signoff/pending` and the records "Fourt
 - trunk runs below met3 (140 in signoff-5, longest 54.5 um; best 107 in route-4) after seven attempts, and the plan's insertion (3.5 ns) and skew (0.25 ns) targets after three. The runs come from the detailed router itself: routed alone on an empty floor, the trunk nets still get 106, mostly short met2 climbs at the pins of tree cells, since the router treats a guide as a cost. Closing met1 and met2 to them gives 60 short runs within the pin windows, but the router then tears those wires up when it routes the signal nets, or does not converge around them when they are held. In the seventh attempt (record "Trunk layers, seventh attempt") a sparser supply grid did not help, and cutting the trunk nets' low guides to their pins took the count with the trunk nets alone from 77 to 27. That cut is not in the flow yet.
 - the antenna stage does not repeat exactly from the same database and scripts (signoff-4 and signoff-5 differ from its second router run on), so a rerun can give another trunk-run count
 - six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
-- the views' timing models carry no derates on their setup and hold arcs, and the shift mode has no model (see the integration notes)
+- the views' timing models with the grade derates, and those of shift mode, are newer than signoff-5, and no sign-off run has made them yet. They hold for the driving cell's transition at each pin (see the integration notes)
 
 ## Running it
 
@@ -66,9 +66,9 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 | `make units` | every unit bench against the model |
 | `make model` | regenerates the numeric package and the test vectors from the model |
 | `make synth floorplan pdn place` | the flow stages, each saving a database under `build/riverain_dfe/` |
-| `make cts route eco finish views` | the back-end stages: clock tree, routing (global and detailed route, then the diodes that detailed routing still needs, placed and routed with the clock wires held), ECO, fill and GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, SDC for each mode), each written in a session of its own. The ECO's result is kept only when extraction shows no figure worse than the routed database's in either mode, clocks included |
+| `make cts route eco finish views` | the back-end stages: clock tree, routing (global and detailed route, then the diodes that detailed routing still needs, placed and routed with the clock wires held), ECO, fill and GDS, and the hand-off views (LEF, a late and an early Liberty for each mode and corner with the grade derates, SPEF for each corner, SDC for each mode, and the block's own port slacks that the views read compares against), each written in a session of its own. The ECO's result is kept only when extraction shows no figure worse than the routed database's in either mode, clocks included |
 | `make timing-reports` | the derated timing reports of the final database, one session for each mode and corner, into `build/riverain_dfe/timing/` |
-| `make views-read` | the hand-off views read as a parent would: the abstract placed in a top floorplan and its pins against the integration notes' pin table, the GDS against the abstract, and each corner's timing model against the port budgets of the functional SDC, into `build/riverain_dfe/views_read/` |
+| `make views-read` | the hand-off views read as a parent would: the abstract placed in a top floorplan and its pins against the integration notes' pin table, the GDS against the abstract, and each mode's and corner's timing model against the port budgets of its SDC and against the block's own port slacks, into `build/riverain_dfe/views_read/` |
 | `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff with the trunk spacing check, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check, views read) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make check derate scan-procedures` | the floorplan and scan check, the SDC derate check and the scan procedure check on the placed database |
 
