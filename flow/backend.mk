@@ -165,3 +165,12 @@ trunk-trial: $(BUILD)/trunk_trial.odb $(call stamps,flow/clock_report.tcl)
 	grep -h 'violation' $(BUILD)/trunk_trial.log | tail -1
 	grep -h ' runs .* um on ' $(BUILD)/clock_trunk_trial.log | awk '{for (i = 1; i < NF; i++) if ($$i == "runs") print $$(i + 1), $$0}' | sort -g -r | cut -d' ' -f2- | head -5
 	grep -h 'low_trunk\|narrow_trunk' $(BUILD)/clock_trunk_trial.txt
+
+# The solver's clock gate and its group buffers with the trunk wires only
+# (cells, met1 to met4).
+.PHONY: gate-image
+GATE_AREA ?= 1900 596 1995 636
+gate-image: $(BUILD)/final.gds $(call stamps,flow/trunk_def.tcl flow/image.py)
+	$(OPENROAD) flow/trunk_def.tcl > $(BUILD)/trunk_def.log 2>&1 || (tail -20 $(BUILD)/trunk_def.log; exit 1)
+	klayout -b -r flow/image.py -rd def=$(BUILD)/final_trunks.def -rd png=$(BUILD)/solver_gate.png -rd lefs="$(LEFS)" \
+		-rd width=1200 -rd area="$(GATE_AREA)"
