@@ -343,3 +343,27 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - –
      - 0 router violations; 77 trunk runs below met3 for the released flow, 27 with cut pin guides
      - Trunk layers, seventh attempt
+   * - trials-8
+     - clock tree database of a61584d (trials 1 to 4 on the released tree of 75ac8ae); ``make trunk-trial`` and the route stage of a61584d in the checkout
+     - detailed route of the trunk nets alone; full route to ``route_drt.odb``
+     - 1
+     - –
+     - –
+     - -0.145 (global route)
+     - -0.747 (global route)
+     - –
+     - 0
+     - 0 router violations; 0 trunk runs below met3 on ``route_drt.odb``, 0 with the trunk nets alone
+     - Trunk layers, eighth attempt
+   * - signoff-6
+     - 84315ff RTL; ``make signoff RECORD=1`` in a clean clone of a61584d with the locked limits beside it, brought forward to 3ddc571 and 194701a with make stopped and started again
+     - sign-off (SIGNOFF PASS)
+     - 1
+     - 57,813
+     - 478,187
+     - +0.123 (sign-off)
+     - 0
+     - +0.048 (ff)
+     - 0
+     - 0 markers, 0 router violations; 26 trunk runs below met3
+     - Sixth sign-off run

@@ -2,58 +2,60 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Not signed off against the requirements: the sign-off command passes the block, but not every clock trunk is on met3 and met4.** Run signoff-5 is `make signoff RECORD=1` in a clean clone of commit 41f88b8 (the flow of 81d14c4), run once from an empty build folder without a stop (record "Fifth sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 28 checks passed, and lock, frozen, rebuilt, levels, faults and record were not applicable. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. The project's own clock report fails on 140 trunk runs below met3, where the requirements ask for every trunk on met3 or met4, and clock insertion and skew are over the plan's targets. Each stands in the pending list with its attempts (seven for the trunk layers, three for each target).
+**Not signed off against the requirements: the sign-off command passes the block, but not every clock trunk is on met3 and met4.** Run signoff-6 is `make signoff RECORD=1` in a clean clone of commit a61584d with an empty build folder and the locked limits beside it, brought forward twice with make stopped and started again (to 3ddc571 after the antenna stage stopped, and to 194701a for the views); make rebuilt nothing before the antenna stage after either pull (record "Sixth sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. The project's own clock report fails on 26 trunk runs below met3, where the requirements ask for every trunk on met3 or met4, down from 140 in signoff-5, and clock insertion and skew are over the plan's targets. Each stands in the pending list with its attempts (eight for the trunk layers, three for each target).
 
-Release 1.1 (tag v1.1) is the commit that records run signoff-5, and the integration notes describe it. Release 1.0 is commit ec6e9c8 (tag v1.0), which records run signoff-2 with the flow of commit e3adc12 (record "Second sign-off run").
+Release 1.2 is the commit that records run signoff-6, and the integration notes describe it. Release 1.1 (tag v1.1) records run signoff-5 (record "Fifth sign-off run"), and release 1.0 (tag v1.0) run signoff-2.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
 The design is flat, so the flat timing that sign-off reports is the block's own timing.
 
-![Routed block, run signoff-5: met2 to met5](runs/riverain_dfe_final.png)
+![Routed block, run signoff-6: met2 to met5](runs/riverain_dfe_final.png)
 
 ## Targets and results
 
-Figures come from run signoff-5 (RTL of 84315ff, flow of 81d14c4) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Figures come from run signoff-6 (RTL of 84315ff, flow of 194701a) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | burst latency, last sample to last LLR | 45,000 cycles | 15,685 (to the first LLR at the port) | bench `test=workload` |
 | burst interval, samples back to back | 45,000 cycles | 15,672 | bench `test=backtoback` |
 | fixed point against float64 at raw BER 1e-2 | 0.2 dB | at most 0.06 dB | model accuracy run, seed 1 |
-| setup, both modes, ss tt ff | 0 violations | met: +0.148 ns ss, +3.632 ns tt, +4.473 ns ff (func) | signoff-5 |
-| hold, both modes, ss tt ff | 0 violations | met: +0.212 ns ss, +0.121 ns tt, +0.051 ns ff (func); +0.267, +0.121 and +0.051 ns in shift | signoff-5 |
-| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.780 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-5 clock report |
-| clock skew | 0.6 ns (target 0.25) | 0.510 ns ss, 0.177 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-5 clock report |
-| clock net slew | 0.5 ns | met: 0.441 ns at `clk_dsp_gated_group_75/A` at ss | signoff-5 clock report |
-| clock pin slew at tt | 150 ps | met: 123.1 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-5 |
-| clock trunk on met3 and met4 only | no run over 5 um below met3 | missed after seven attempts: 140 runs (138 clk_dsp, 2 hclk), the longest 54.5 um (best 107, route-4) | signoff-5 clock report |
-| clock trunk double spacing | 0.60 um on met3 and met4 | met: 0 places below, closest 0.626 um | signoff-5 trunk spacing check |
-| global route overflow | 0 | 0 | signoff-5 |
-| detailed route, opens and rules | clean | clean: 0 opens, shorts or violations on 62,364 signal nets | signoff-5 |
-| antennas | clean | clean: 0 nets | signoff-5 |
-| data slew | 1.0 ns | met: 0 pins over at any corner, worst 0.766 ns at an SRAM address pin at ss | signoff-5 |
-| static IR drop per rail | 2% | 0.24% (4.27 mV on vssd1) at 74.8 mW | signoff-5 |
-| DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-5 |
-| LVS | clean | clean: 440,709 instances, 62,388 nets, 173 ports | signoff-5 |
+| setup, both modes, ss tt ff | 0 violations | met: +0.123 ns ss, +3.730 ns tt, +4.447 ns ff (func) | signoff-6 |
+| hold, both modes, ss tt ff | 0 violations | met: +0.244 ns ss, +0.099 ns tt, +0.048 ns ff, the same in shift | signoff-6 |
+| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.787 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-6 clock report |
+| clock skew | 0.6 ns (target 0.25) | 0.510 ns ss, 0.178 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-6 clock report |
+| clock net slew | 0.5 ns | met: 0.464 ns at `clk_dsp_tap_170/A` at ss | signoff-6 clock report |
+| clock pin slew at tt | 150 ps | met: 122.5 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-6 |
+| clock trunk on met3 and met4 only | no run over 5 um below met3 | missed after eight attempts: 26 runs (all clk_dsp), the longest 54.0 um; 0 after the detailed route | signoff-6 clock report |
+| clock trunk double spacing | 0.60 um on met3 and met4 | met: 0 places below, closest 0.613 um | signoff-6 trunk spacing check |
+| global route overflow | 0 | 0 | signoff-6 |
+| detailed route, opens and rules | clean | clean: 0 opens, shorts or violations on 62,330 signal nets | signoff-6 |
+| antennas | clean | clean: 0 nets | signoff-6 |
+| data slew | 1.0 ns | met: 0 pins over at any corner, worst 0.838 ns at an SRAM address pin at ss | signoff-6 |
+| static IR drop per rail | 2% | 0.24% (4.27 mV on vssd1) at 74.9 mW | signoff-6 |
+| DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-6 |
+| LVS | clean | clean: 441,117 instances, 62,354 nets, 173 ports | signoff-6 |
 | starting utilization | 45% | 45.06% | place-3 |
 | aspect ratio | 1.4 | 2600.84 x 1857.76 um core (1.40) | place-3 |
-| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-5 |
-| scan | 8 chains within 5% | 638 to 639 flops, 1 lockup latch | signoff-2 |
-| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-5 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-5 coverage check |
-| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-5 mutants check |
+| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-6 |
+| scan | 8 chains within 5% | 638 to 639 flops, 1 lockup latch | signoff-6 |
+| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-6 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-6 coverage check |
+| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-6 mutants check |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports and the integration notes. In signoff-5 every sign-off check passes: design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack, clocks, electrical, routing, antenna, DRC, LVS, parasitics and goals. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, the trunk spacing check, and the fault cases that CI runs.
+Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports and the integration notes. In signoff-6 every sign-off check passes: lock, design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack, clocks, electrical, routing, antenna, DRC, LVS, parasitics and goals. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, the trunk spacing check, and the fault cases that CI runs.
 
-Open, each with its figure and cause in `signoff/pending` and the records "Fourth sign-off run" and "Fifth sign-off run":
+Open, each with its figure and cause in `signoff/pending` and the records "Sixth sign-off run" and "Trunk layers, eighth attempt":
 
-- trunk runs below met3 (140 in signoff-5, longest 54.5 um; best 107 in route-4) after seven attempts, and the plan's insertion (3.5 ns) and skew (0.25 ns) targets after three. The runs come from the detailed router itself: routed alone on an empty floor, the trunk nets still get 106, mostly short met2 climbs at the pins of tree cells, since the router treats a guide as a cost. Closing met1 and met2 to them gives 60 short runs within the pin windows, but the router then tears those wires up when it routes the signal nets, or does not converge around them when they are held. In the seventh attempt (record "Trunk layers, seventh attempt") a sparser supply grid did not help, and cutting the trunk nets' low guides to their pins took the count with the trunk nets alone from 77 to 27. That cut is not in the flow yet.
-- the antenna stage does not repeat exactly from the same database and scripts (signoff-4 and signoff-5 differ from its second router run on), so a rerun can give another trunk-run count
+- 26 trunk runs below met3 on signoff-6's final database (longest 54.0 um on met1), after eight attempts. The route stage now routes the trunk nets first and alone, with met1 and met2 closed outside windows of 1.355 um around their pins, and holds their wires while the other nets route. It leaves no run, and neither do the trunk nets routed alone on the clock tree database (`make trunk-trial`). Every run left is on one of the trunk nets that the antenna stage gives diodes and routes again together with the signal nets, where the lower layers cannot be closed to them.
+- the plan's insertion (3.5 ns) and skew (0.25 ns) targets, after three attempts: 3.787 ns and 0.510 ns at ss in signoff-6, within the limits
 - six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
-- the views' timing models with the grade derates, and those of shift mode, are newer than signoff-5, and no sign-off run has made them yet. They hold for the driving cell's transition at each pin (see the integration notes)
+- the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
+
+The antenna stage repeats exactly: two runs on one routed database gave the same database byte for byte, for the flow of signoff-5 and for that of signoff-6. The difference between signoff-4 and signoff-5 was not reproduced.
 
 ## Running it
 
@@ -66,10 +68,12 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 | `make units` | every unit bench against the model |
 | `make model` | regenerates the numeric package and the test vectors from the model |
 | `make synth floorplan pdn place` | the flow stages, each saving a database under `build/riverain_dfe/` |
-| `make cts route eco finish views` | the back-end stages: clock tree, routing (global and detailed route, then the diodes that detailed routing still needs, placed and routed with the clock wires held), ECO, fill and GDS, and the hand-off views (LEF, a late and an early Liberty for each mode and corner with the grade derates, SPEF for each corner, SDC for each mode, and the block's own port slacks that the views read compares against), each written in a session of its own. The ECO's result is kept only when extraction shows no figure worse than the routed database's in either mode, clocks included |
+| `make cts route eco finish views` | the back-end stages: clock tree, routing (global route, the trunk nets routed alone, the other nets with the trunk wires held, then the diodes that detailed routing still needs, placed and routed with the trunk wires held), ECO, fill and GDS, and the hand-off views (LEF, a late and an early Liberty for each mode and corner with the grade derates, SPEF for each corner, SDC for each mode, and the block's own port slacks that the views read compares against), each written in a session of its own. The ECO's result is kept only when extraction shows no figure worse than the routed database's in either mode, clocks included |
 | `make timing-reports` | the derated timing reports of the final database, one session for each mode and corner, into `build/riverain_dfe/timing/` |
 | `make views-read` | the hand-off views read as a parent would: the abstract placed in a top floorplan and its pins against the integration notes' pin table, the GDS against the abstract, and each mode's and corner's timing model against the port budgets of its SDC and against the block's own port slacks, into `build/riverain_dfe/views_read/` |
 | `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff with the trunk spacing check, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check, views read) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
+| `make trunk-trial` | the trunk nets routed alone on the clock tree database with the route stage's rules, and the clock report's count of their runs below met3 |
+| `make gate-image` | a picture of the solver's clock gate, its group buffers and the trunk wires around them, from the final database |
 | `make check derate scan-procedures` | the floorplan and scan check, the SDC derate check and the scan procedure check on the placed database |
 
 `build/` is where every result goes. It may be a link to a cache folder, and `make` rebuilds everything in it from committed files. Every source file that a stage reads (RTL, flow scripts, constraints, the grade set-up script) is represented by a content stamp, `build/riverain_dfe/stamps/<path>.sha256`, which make checks on every call and rewrites only when the file's SHA-256 changes. A fresh checkout with new file dates therefore rebuilds nothing, and a stage runs again only when the content of one of its sources, or a database it reads, has changed.
