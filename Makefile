@@ -54,9 +54,17 @@ ci-flow: place
 	$(MAKE) check derate derate-fault scan-procedures
 	signoff run $(CONFIG) --early $(BUILD)/place.odb -j $(JOBS)
 
-ci: model-test xcheck eco-compare-faults views-read-fault trunk-spacing-fault ci-signoff ci-flow
-	@echo "make ci: model tests, X-check, ECO comparison faults, views read faults, trunk spacing faults, sign-off lock, design, bench, mutants and coverage, flow through placement, floorplan, scan, SDC derate and scan procedure checks, early sign-off"
-	@echo "ci: 8 passed, 0 failed"
+# Every target runs even when an earlier one fails, and the count comes
+# from the targets that ran.
+CI_TARGETS = model-test xcheck eco-compare-faults views-read-fault trunk-spacing-fault ci-signoff ci-flow
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # SIGN-OFF
 # RECORD=1 writes the run's figures to runs/signoff.csv.

@@ -12,13 +12,15 @@ set_thread_count 8
 # (DRT-1231). With 6 it stopped there too.
 set access_points 12
 
-read_db $build/route_drt.odb
+# ANTENNA_SOURCE and ANTENNA_RESULT name other databases for the fault
+# case of a trunk diode taken out.
+set source_stage [expr {[info exists ::env(ANTENNA_SOURCE)] ? $::env(ANTENNA_SOURCE) : "route_drt"}]
+set result_stage [expr {[info exists ::env(ANTENNA_RESULT)] ? $::env(ANTENNA_RESULT) : "route"}]
+read_db $build/$source_stage.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Rerouted trunk nets keep the route stage's guide rule below met3.
-set cut [trunk_guide_cut [trunk_nets]]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The same adjustments as the global route of the route stage. Without
@@ -34,6 +36,17 @@ set_global_routing_layer_adjustment met4 0.1
 # stopped in GRT-0232 in the first run of this stage. The incremental route
 # may also drop the trunk rule of a congested net (GRT-0273), so the rule
 # is given back afterwards.
+#
+# The trunk nets left the route stage within the repair's margin, and
+# their wires stay held here. A diode that the repair gives a trunk net,
+# or any new cell whose pin comes within 0.5 um of a trunk net's wire
+# below met3 or via, would need that net routed again together with the
+# signal nets, where met1 and met2 cannot be closed to it. Placement
+# blockages over those shapes keep the new cells off them, and the stage
+# fails and names the net if one still would have to be freed.
+set trunks [trunk_nets]
+set blockages [wire_blockages $trunks 0.5]
+puts "antenna: [llength $blockages] placement blockages over the trunk wires below met3"
 set violations [check_antennas -report_file $build/route_antennas_drt.txt]
 puts "antenna: $violations nets over the antenna rule after detailed routing"
 if {$violations} {
@@ -52,16 +65,23 @@ if {$violations} {
     puts [format "time: diodes placed at %d s" [expr {[clock seconds] - $start}]]
 
     # TRUNK NETS AT THE DIODES
-    # Only the trunk nets are held, as in the route stage's signal pass,
-    # and the leaf nets are routed again with the signal nets. A trunk net
-    # that gets a diode, or whose wire on li1 or met1 passes over a new
-    # diode's pin, cannot be held, since the router could not reach that
-    # pin. Left with its old wire, such a net ended open in three places
-    # after the router reported no violation. Its wire is destroyed and it
-    # is routed again from the global route.
-    set trunks [trunk_nets]
+    set trunk_names [lmap net $trunks {$net getName}]
+    set taken [lsort -unique [lmap diode $diodes {
+        set name [[[$diode findITerm DIODE] getNet] getName]
+        expr {$name in $trunk_names ? $name : [continue]}
+    }]]
+    if {[llength $taken]} {
+        error "antenna: the repair gave diodes to [llength $taken] trunk nets: $taken"
+    }
     set free [nets_over_cells $trunks $diodes 0.5]
-    puts "antenna: [llength $free] trunk nets at the diodes are routed again: $free"
+    set freed_trunks [lmap name $free {expr {$name in $trunk_names ? $name : [continue]}}]
+    if {[llength $freed_trunks]} {
+        error "antenna: [llength $freed_trunks] trunk nets would have to be routed again at new diodes: $freed_trunks"
+    }
+
+    # Leaf nets with a new diode lose their wire and are routed again from
+    # the incremental global route, as every other net with a diode is.
+    puts "antenna: 0 trunk nets at the diodes; [llength $free] leaf clock nets with diodes are routed again: $free"
     global_route -start_incremental
     foreach name $free {
         set net [$block findNet $name]
@@ -71,29 +91,21 @@ if {$violations} {
     }
     global_route -end_incremental -congestion_report_file $build/antenna_congestion.rpt
     puts "antenna: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
-    set lost {}
-    foreach net $trunks {
-        if {[$net getName] ni $free && [$net getWire] eq "NULL"} {
-            lappend lost [$net getName]
-        }
+    set lost [lmap net $trunks {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+    if {[llength $lost]} {
+        error "antenna: the incremental global route took up [llength $lost] trunk nets: $lost"
     }
-    # A clock net that the incremental route took up (clk_dsp_tap_139_net
-    # in a trial of the ECO with slew sizing) has new guides and is routed again
-    # like the nets above.
-    puts "antenna: [llength $lost] more trunk nets taken up by the incremental global route are routed again: $lost"
-    lappend free {*}$lost
 
     # HELD TRUNK WIRES
     # The held set is chosen before the router runs, since a net taken out
     # of it between two router runs in one session has no pin access in the
     # second.
-    set held_nets [lmap net $trunks {expr {[$net getName] in $free ? [continue] : $net}}]
+    set held_nets $trunks
     write_def $build/route_held.def
     set patches [wire_patches $build/route_held.def [lmap net $held_nets {$net getName}]]
     set held [hold_wires $held_nets $patches]
     set keep [keep_out $held]
     puts "antenna: [dict size $held] trunk nets held, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
-    puts "antenna: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
     detailed_route -min_access_points $access_points -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
     puts [format "time: diodes routed at %d s" [expr {[clock seconds] - $start}]]
 
@@ -107,11 +119,12 @@ if {$violations} {
         set added [pin_diode_round $build/route_antennas_$round.txt $held $build/antenna_congestion.rpt]
         set keep [keep_out $held]
         puts "antenna: round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
-        puts "antenna: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
-        detailed_route -min_access_points $access_points -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+            detailed_route -min_access_points $access_points -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1
     }
 
     remove_keep_out $keep
+    remove_blockages $blockages
+    set blockages {}
     set changed [release_wires $held]
     if {[llength $changed]} {
         error "antenna: [llength $changed] trunk nets changed while held: [lrange $changed 0 9]"
@@ -137,5 +150,6 @@ if {$violations} {
     puts [format "time: antenna stage done at %d s" [expr {[clock seconds] - $start}]]
 }
 
+remove_blockages $blockages
 report_design_area
-write_db $build/route.odb
+write_db $build/$result_stage.odb

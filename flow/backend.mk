@@ -31,8 +31,13 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
 # The trunk nets are routed first and alone, kept below met3 to windows
 # around their pins. The other nets follow with the trunk wires held.
 $(BUILD)/route_trunks.odb: $(BUILD)/grt.odb $(call stamps,flow/route_trunks.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
-	$(OPENROAD) flow/route_trunks.tcl > $(BUILD)/route_trunks.log 2>&1 || (tail -20 $(BUILD)/route_trunks.log; exit 1)
-	grep -h '^trunks:\|^trunk guides:' $(BUILD)/route_trunks.log
+	rm -f $@ $(BUILD)/route_trunks_[0-9].odb $(BUILD)/route_trunks_[0-9].log
+	for round in 1 2 3 4 5 6 7 8; do \
+	  TRUNK_ROUND=$$round $(OPENROAD) flow/route_trunks.tcl > $(BUILD)/route_trunks_$$round.log 2>&1 || { tail -20 $(BUILD)/route_trunks_$$round.log; exit 1; }; \
+	  grep -h '^trunks:\|^trunk guides:' $(BUILD)/route_trunks_$$round.log; \
+	  if [ -f $@ ]; then break; fi; \
+	done
+	test -f $@
 
 $(BUILD)/route_drt.odb: $(BUILD)/route_trunks.odb $(call stamps,flow/route_signals.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
 	$(OPENROAD) flow/route_signals.tcl > $(BUILD)/route_signals.log 2>&1 || (tail -20 $(BUILD)/route_signals.log; exit 1)
@@ -154,15 +159,20 @@ trunk-spacing-fault: $(KIT)/stamp
 # fails on such a database anyway (the leaf nets are not routed), so only
 # its count is read here.
 .PHONY: trunk-trial
-$(BUILD)/trunk_trial.odb: $(BUILD)/cts.odb $(call stamps,flow/trunk_trial.tcl flow/trunk_guides.tcl flow/held_wires.tcl)
-	$(OPENROAD) flow/trunk_trial.tcl > $(BUILD)/trunk_trial.log 2>&1 || (tail -20 $(BUILD)/trunk_trial.log; exit 1)
-	grep -h '^trial:\|^trunk guides:\|^guides \|^time:' $(BUILD)/trunk_trial.log
+$(BUILD)/trunk_trial.odb: $(BUILD)/cts.odb $(call stamps,flow/trunk_trial.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
+	rm -f $@ $(BUILD)/trunk_trial_[0-9].odb $(BUILD)/trunk_trial_[0-9].log
+	for round in 1 2 3 4 5 6 7 8; do \
+	  TRIAL_ROUND=$$round $(OPENROAD) flow/trunk_trial.tcl > $(BUILD)/trunk_trial_$$round.log 2>&1 || { tail -20 $(BUILD)/trunk_trial_$$round.log; exit 1; }; \
+	  grep -h '^trial:\|^trunk guides:\|^guides \|^time:' $(BUILD)/trunk_trial_$$round.log; \
+	  if [ -f $@ ]; then break; fi; \
+	done
+	test -f $@
 
 trunk-trial: $(BUILD)/trunk_trial.odb $(call stamps,flow/clock_report.tcl)
 	rm -f $(BUILD)/clock_trunk_trial.txt
 	-CLOCK_DB=$< CLOCK_CORNER=slow CLOCK_SUMMARY=$(BUILD)/clock_trunk_trial.txt $(OPENROAD) flow/clock_report.tcl > $(BUILD)/clock_trunk_trial.log 2>&1
 	test -s $(BUILD)/clock_trunk_trial.txt
-	grep -h 'violation' $(BUILD)/trunk_trial.log | tail -1
+	grep -h 'violation' $(BUILD)/trunk_trial_[0-9].log | tail -1
 	grep -h ' runs .* um on ' $(BUILD)/clock_trunk_trial.log | awk '{for (i = 1; i < NF; i++) if ($$i == "runs") print $$(i + 1), $$0}' | sort -g -r | cut -d' ' -f2- | head -5
 	grep -h 'low_trunk\|narrow_trunk' $(BUILD)/clock_trunk_trial.txt
 
@@ -174,3 +184,20 @@ gate-image: $(BUILD)/final.gds $(call stamps,flow/trunk_def.tcl flow/image.py)
 	$(OPENROAD) flow/trunk_def.tcl > $(BUILD)/trunk_def.log 2>&1 || (tail -20 $(BUILD)/trunk_def.log; exit 1)
 	klayout -b -r flow/image.py -rd def=$(BUILD)/final_trunks.def -rd png=$(BUILD)/solver_gate.png -rd lefs="$(LEFS)" \
 		-rd width=1200 -rd area="$(GATE_AREA)"
+
+# The diode that the trunk pass placed last is taken out of the routed
+# database; the antenna stage must then stop and name its trunk net.
+.PHONY: antenna-trunk-fault
+antenna-trunk-fault: $(BUILD)/route_drt.odb $(call stamps,flow/trunk_diode_fault.tcl flow/antenna.tcl flow/held_wires.tcl flow/diodes.tcl)
+	$(OPENROAD) flow/trunk_diode_fault.tcl > $(BUILD)/trunk_diode_fault.log 2>&1 || (tail -20 $(BUILD)/trunk_diode_fault.log; exit 1)
+	grep -h '^fault:' $(BUILD)/trunk_diode_fault.log
+	net=$$(sed -n 's/^fault: .* taken out of //p' $(BUILD)/trunk_diode_fault.log); \
+	if ANTENNA_SOURCE=route_drt_fault ANTENNA_RESULT=route_fault $(OPENROAD) flow/antenna.tcl > $(BUILD)/antenna_fault.log 2>&1; then \
+	  echo "antenna-trunk-fault: the antenna stage passed with a diode taken out of $$net"; exit 1; \
+	fi; \
+	grep -h 'trunk nets' $(BUILD)/antenna_fault.log | tail -2; \
+	if grep 'trunk nets' $(BUILD)/antenna_fault.log | grep -qF -- "$$net"; then \
+	  echo "antenna-trunk-fault: the antenna stage stopped and named $$net"; \
+	else \
+	  echo "antenna-trunk-fault: the antenna stage failed without naming $$net"; exit 1; \
+	fi

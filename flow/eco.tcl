@@ -27,9 +27,6 @@ set block [ord::get_db_block]
 set start [clock seconds]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Rerouted trunk nets keep the route stage's guide rule below met3.
-set cut [trunk_guide_cut [trunk_nets]]
-
 set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -301,7 +298,12 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
 
 # Tie cells stay free as well. The route stage's diodes may stand against
 # one without its padding, which the legalizer then repairs by moving the
-# tie cell and not the routed diode.
+# tie cell and not the routed diode. Placement blockages over the trunk
+# wires, as in the antenna stage, keep new and resized cells off them.
+set trunk_nets [trunk_nets]
+set trunk_names [lmap net $trunk_nets {$net getName}]
+set blockages [wire_blockages $trunk_nets 0.5]
+puts "eco: [llength $blockages] placement blockages over the trunk wires below met3"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -315,7 +317,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+remove_blockages $blockages
 check_placement -verbose
+set blockages [wire_blockages $trunk_nets 0.5]
 
 set moved {}
 dict for {name cell} $clock_cells {
@@ -407,13 +411,6 @@ proc cells_off_trunks {trunk_nets cells margin} {
     return [list $moved [lsort -unique $ties] $blocking]
 }
 
-set trunk_nets {}
-foreach net $clock_nets {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "grade3_trunk"} {
-        lappend trunk_nets $net
-    }
-}
 lassign [cells_off_trunks $trunk_nets $changed_cells 0.5] moved_cells moved_ties still
 foreach inst $moved_ties {
     foreach iterm [$inst getITerms] {
@@ -432,7 +429,11 @@ puts "eco: [llength $moved_cells] changed cells moved off trunk wires, [llength 
 # route instead, named here, and the comparison with the routed database
 # judges every clock figure.
 set free [nets_over_cells $clock_nets $changed_cells 0.5]
-puts "eco: [llength $free] clock nets pass over or reach a changed cell and are routed again: $free"
+set freed_trunks [lmap name $free {expr {$name in $trunk_names ? $name : [continue]}}]
+if {[llength $freed_trunks]} {
+    error "eco: [llength $freed_trunks] trunk nets pass over or reach a changed cell and would have to be routed again: $freed_trunks"
+}
+puts "eco: [llength $free] leaf clock nets pass over or reach a changed cell and are routed again: $free"
 foreach name $free {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -451,7 +452,11 @@ foreach net $clock_nets {
 # A clock net that the incremental route took up (clk_dsp_tap_139_net
 # in a trial of the ECO with slew sizing) has new guides and is routed again
 # like the nets above.
-puts "eco: [llength $lost] more clock nets taken up by the incremental global route are routed again: $lost"
+set lost_trunks [lmap name $lost {expr {$name in $trunk_names ? $name : [continue]}}]
+if {[llength $lost_trunks]} {
+    error "eco: the incremental global route took up [llength $lost_trunks] trunk nets: $lost_trunks"
+}
+puts "eco: [llength $lost] more leaf clock nets taken up by the incremental global route are routed again: $lost"
 lappend free {*}$lost
 
 # The repair is done, and antenna repair below may have to give a clock
@@ -469,7 +474,6 @@ set patches [wire_patches $build/${tag}_held.def [lmap net $held_nets {$net getN
 set held [hold_wires $held_nets $patches]
 set keep [keep_out $held]
 puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
-puts "eco: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
 detailed_route -min_access_points $access_points -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted nets can break antenna rules again. The first round is the
@@ -489,11 +493,11 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set keep [keep_out $held]
     puts "eco: antenna round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
-    puts "eco: [cut_trunk_guides [free_trunk_nets] $cut] guides of rerouted trunk nets cut to pin windows"
     detailed_route -min_access_points $access_points -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "eco: [check_antennas -report_file $build/${tag}_antennas.txt] nets over the antenna rule after the last round"
 remove_keep_out $keep
+remove_blockages $blockages
 set changed [release_wires $held]
 if {[llength $changed]} {
     error "eco: [llength $changed] clock nets changed while held: [lrange $changed 0 9]"

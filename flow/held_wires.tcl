@@ -271,3 +271,41 @@ proc report_trunk_guides {label} {
         puts "  $example"
     }
 }
+
+# TRUNK WIRE BLOCKAGES
+# Placement blockages over the same shapes that nets_over_cells reads
+# (li1 and met1 wires and every via), grown by its margin, so that no
+# diode, tie cell or changed cell is legalized where a trunk net would
+# have to give up its wire. The diode repair reads hard blockages too.
+# They must go before check_placement, which fails every cell under one.
+proc wire_blockages {nets margin} {
+    set block [ord::get_db_block]
+    set grow [dbu $margin]
+    set boxes {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x0 y0 x1 y1
+            } else {
+                lassign $shape layer x0 y0 x1 y1
+                if {[$layer getName] ni {li1 met1}} continue
+            }
+            dict set boxes "$x0 $y0 $x1 $y1" 1
+        }
+    }
+    set blockages {}
+    foreach box [dict keys $boxes] {
+        lassign $box x0 y0 x1 y1
+        lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+            [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    }
+    return $blockages
+}
+
+proc remove_blockages {blockages} {
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+}

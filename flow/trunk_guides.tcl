@@ -330,6 +330,7 @@ proc bring_back_others {others} {
     dict for {name guides} $others {
         set net [$block findNet $name]
         $net clearSpecial
+        $net clearGuides
         foreach item $guides {
             lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
             set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
@@ -339,7 +340,107 @@ proc bring_back_others {others} {
     }
 }
 
-# Trunk nets that a router run will route, the held ones left out.
-proc free_trunk_nets {} {
-    return [lmap net [trunk_nets] {expr {[$net isSpecial] ? [continue] : $net}}]
+# TRUNK DIODES
+# A trunk net that leaves the trunk pass within the antenna rule and the
+# repair's margin stays within them while its wire is held, since its
+# ratio depends on its own wires, gates and diodes only. The repair is
+# therefore run on the routed trunk nets alone, with the same margin as
+# the antenna stage's repair, and the nets that it gives diodes are routed
+# again. The repair places each diode on a free site with every other cell
+# fixed, and a diode is a pin of its net like any other, with its own
+# window. The router reads obstructions only when it first loads the
+# design, so the trunk nets are routed again in a new session, whose
+# obstructions open the new windows.
+
+proc is_diode {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+proc trunk_diode_count {trunks} {
+    set count 0
+    foreach net $trunks {
+        foreach iterm [$net getITerms] {
+            if {[is_diode [$iterm getInst]]} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# One round of the repair, with every net but the trunk nets left out.
+# With reroute set, the nets that got diodes lose their wire and get
+# guides from the incremental global route, cut to their pin windows.
+# Returns those nets.
+proc trunk_antenna_round {trunks cut tag reroute} {
+    set block [ord::get_db_block]
+    set trunk_names {}
+    foreach net $trunks {
+        dict set trunk_names [$net getName] 1
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 1
+    set diodes [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+    set taken [lsort -unique [lmap diode $diodes {[[$diode findITerm DIODE] getNet] getName}]]
+    foreach name $taken {
+        if {![dict exists $trunk_names $name]} {
+            error "$tag: the repair gave a diode to $name, which is not a trunk net"
+        }
+    }
+
+    puts "$tag: the repair took [llength $taken] trunk nets with [llength $diodes] diodes: $taken"
+    foreach diode $diodes {
+        lassign [$diode getLocation] x y
+        puts [format "$tag: diode %s at %.3f %.3f on %s" [$diode getName] [microns $x] [microns $y] \
+            [[[$diode findITerm DIODE] getNet] getName]]
+    }
+    if {![llength $taken] || !$reroute} {
+        return $taken
+    }
+
+    global_route -start_incremental
+    foreach name $taken {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    foreach net [$block getNets] {
+        if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            $net clearGuides
+        }
+    }
+
+    # The incremental route may take up more trunk nets, which get new
+    # guides and are routed in the next session with the others.
+    set open_nets [lmap net $trunks {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+    set lost [lmap net $open_nets {expr {[$net getName] in $taken ? [continue] : [$net getName]}}]
+    puts "$tag: [llength $lost] more trunk nets taken up by the incremental global route: $lost"
+    puts "$tag: [cut_trunk_guides $open_nets $cut] guides below met3 cut to pin windows"
+    return $taken
+}
+
+# The first round's cut holds for every later round. A diode that would
+# need more stands where the trunk rule cannot reach it from met3 inside
+# the window, and the round fails at the pin that trunk_guide_cut names.
+proc round_cut {trunks round file tag} {
+    set cut [trunk_guide_cut $trunks]
+    if {$round == 1} {
+        set channel [open $file w]
+        puts $channel $cut
+        close $channel
+        return $cut
+    }
+    set channel [open $file]
+    set first [string trim [read $channel]]
+    close $channel
+    if {$cut > $first} {
+        error [format "$tag: a pin needs a cut of %.3f um, over the first round's %.3f um (worst pin above)" \
+            [microns $cut] [microns $first]]
+    }
+    return $first
 }
