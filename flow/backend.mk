@@ -185,15 +185,15 @@ gate-image: $(BUILD)/final.gds $(call stamps,flow/trunk_def.tcl flow/image.py)
 	klayout -b -r flow/image.py -rd def=$(BUILD)/final_trunks.def -rd png=$(BUILD)/solver_gate.png -rd lefs="$(LEFS)" \
 		-rd width=1200 -rd area="$(GATE_AREA)"
 
-# The diode that the trunk pass placed last is taken out of the routed
-# database; the antenna stage must then stop and name its trunk net.
+# Every diode of the trunk net that carries the most is taken out of the
+# routed database; the antenna stage must then stop and name that net.
 .PHONY: antenna-trunk-fault
 antenna-trunk-fault: $(BUILD)/route_drt.odb $(call stamps,flow/trunk_diode_fault.tcl flow/antenna.tcl flow/held_wires.tcl flow/diodes.tcl)
 	$(OPENROAD) flow/trunk_diode_fault.tcl > $(BUILD)/trunk_diode_fault.log 2>&1 || (tail -20 $(BUILD)/trunk_diode_fault.log; exit 1)
 	grep -h '^fault:' $(BUILD)/trunk_diode_fault.log
 	net=$$(sed -n 's/^fault: .* taken out of //p' $(BUILD)/trunk_diode_fault.log); \
 	if ANTENNA_SOURCE=route_drt_fault ANTENNA_RESULT=route_fault $(OPENROAD) flow/antenna.tcl > $(BUILD)/antenna_fault.log 2>&1; then \
-	  echo "antenna-trunk-fault: the antenna stage passed with a diode taken out of $$net"; exit 1; \
+	  echo "antenna-trunk-fault: the antenna stage passed with the diodes taken out of $$net"; exit 1; \
 	fi; \
 	grep -h 'trunk nets' $(BUILD)/antenna_fault.log | tail -2; \
 	if grep 'trunk nets' $(BUILD)/antenna_fault.log | grep -qF -- "$$net"; then \

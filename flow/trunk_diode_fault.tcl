@@ -1,23 +1,24 @@
 source flow/setup.tcl
 source flow/trunk_guides.tcl
 
-# The diode that the trunk pass placed last is taken out of the routed
-# database, so that the antenna stage's repair takes its trunk net again.
+# Every diode is taken off the trunk net that carries the most, so that
+# the antenna stage's repair takes that net again. The diodes stay placed
+# and are only disconnected, since the net's wire still names their pins
+# and the repair crashed (signal 11) on a net whose diodes were destroyed.
 read_db $build/route_drt.odb
-set last ""
+set most ""
 foreach net [trunk_nets] {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![is_diode $inst] || ![regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} continue
-        if {$last eq "" || $index > [lindex $last 0]} {
-            set last [list $index $inst $net]
-        }
+    set diodes [lmap iterm [$net getITerms] {expr {[is_diode [$iterm getInst]] ? [$iterm getInst] : [continue]}}]
+    if {$most eq "" || [llength $diodes] > [llength [lindex $most 1]]} {
+        set most [list $net $diodes]
     }
 }
-if {$last eq ""} {
+lassign $most net diodes
+if {![llength $diodes]} {
     error "fault: no trunk net carries a diode"
 }
-lassign $last - inst net
-puts "fault: [$inst getName] taken out of [$net getName]"
-odb::dbInst_destroy $inst
+puts "fault: [llength $diodes] diodes taken out of [$net getName]"
+foreach diode $diodes {
+    [$diode findITerm DIODE] disconnect
+}
 write_db $build/route_drt_fault.odb

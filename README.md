@@ -63,7 +63,7 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, the ECO comparison on good and bad summaries, the views read and the trunk spacing check on small fault blocks, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check, the SDC derate check with its fault case, the scan procedure check and `signoff run --early` on the placed database |
+| `make ci` | the CI checks, which `.ci/run` calls: model tests and planted model faults, the X-check, the ECO comparison on good and bad summaries, the views read and the trunk spacing check on small fault blocks, sign-off's lock, design, bench, mutants and coverage, the flow through placement, the floorplan and scan check, the SDC derate check with its fault case, the scan procedure check and `signoff run --early` on the placed database, then the count of its targets that passed and failed |
 | `make bench` | the ten top-level bench runs; `make bench-faults` the planted bench faults |
 | `make units` | every unit bench against the model |
 | `make model` | regenerates the numeric package and the test vectors from the model |
@@ -72,7 +72,8 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 | `make timing-reports` | the derated timing reports of the final database, one session for each mode and corner, into `build/riverain_dfe/timing/` |
 | `make views-read` | the hand-off views read as a parent would: the abstract placed in a top floorplan and its pins against the integration notes' pin table, the GDS against the abstract, and each mode's and corner's timing model against the port budgets of its SDC and against the block's own port slacks, into `build/riverain_dfe/views_read/` |
 | `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff with the trunk spacing check, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check, views read) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
-| `make trunk-trial` | the trunk nets routed alone on the clock tree database with the route stage's rules, and the clock report's count of their runs below met3 |
+| `make trunk-trial` | the trunk nets routed alone on the clock tree database with the route stage's rules and antenna rounds, the trunk nets that the repair would still take, and the clock report's count of their runs below met3 |
+| `make antenna-trunk-fault` | the fault case of the antenna stage: the last diode of the trunk pass taken out of the routed database, after which the stage must stop and name its trunk net |
 | `make gate-image` | a picture of the solver's clock gate, its group buffers and the trunk wires around them, from the final database |
 | `make check derate scan-procedures` | the floorplan and scan check, the SDC derate check and the scan procedure check on the placed database |
 
