@@ -367,3 +367,27 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 markers, 0 router violations; 26 trunk runs below met3
      - Sixth sign-off run
+   * - trials-9
+     - clock tree and global route databases of the released flow (content unchanged since a61584d); ``make trunk-trial`` and the route stage of 39e58b3 in the checkout, through the antenna stage
+     - trunk pass with antenna rounds; full route to ``route.odb``
+     - 1
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - 0 router violations; 0 trunk runs below met3 on ``route.odb``, 0 trunk nets freed, 2 runs with the trunk nets alone
+     - Trunk layers, ninth attempt (antenna rounds)
+   * - signoff-7
+     - 84315ff RTL; ``make signoff RECORD=1`` in a clean clone of 39e58b3 with the locked limits beside it, run once through
+     - sign-off (SIGNOFF PASS, every own check passes)
+     - 1
+     - 57,813
+     - 478,541
+     - +0.027 (sign-off)
+     - 0
+     - +0.054 (ff)
+     - 0
+     - 0 markers, 0 router violations; 0 trunk runs below met3
+     - Seventh sign-off run

@@ -2,60 +2,63 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Not signed off against the requirements: the sign-off command passes the block, but not every clock trunk is on met3 and met4.** Run signoff-6 is `make signoff RECORD=1` in a clean clone of commit a61584d with an empty build folder and the locked limits beside it, brought forward twice with make stopped and started again (to 3ddc571 after the antenna stage stopped, and to 194701a for the views); make rebuilt nothing before the antenna stage after either pull (record "Sixth sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. The project's own clock report fails on 26 trunk runs below met3, where the requirements ask for every trunk on met3 or met4, down from 140 in signoff-5, and clock insertion and skew are over the plan's targets. Each stands in the pending list with its attempts (eight for the trunk layers, three for each target).
+**Signed off (release 1.3).** Run signoff-7 is `make signoff RECORD=1` in a clean clone of commit 39e58b3 with an empty build folder and the locked limits beside it, run once through without a stop in 3 hours 11 minutes (record "Seventh sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. Every project check passes, the clock report included: no clock trunk runs below met3, where signoff-6 had 26 such runs. The plan's insertion and skew targets (3.5 ns and 0.25 ns) are still missed after three attempts. The figures stay within the requirements' limits, and both targets stand in the pending list.
 
-Release 1.2 is the commit that records run signoff-6, and the integration notes describe it. Release 1.1 (tag v1.1) records run signoff-5 (record "Fifth sign-off run"), and release 1.0 (tag v1.0) run signoff-2.
+Release 1.3 is the commit that records run signoff-7, and the integration notes describe it. Release 1.2 (tag v1.2) records run signoff-6, which passed the sign-off command with 26 trunk runs below met3 and was not signed off (record "Sixth sign-off run"). Release 1.1 (tag v1.1) records run signoff-5, and release 1.0 (tag v1.0) run signoff-2.
 
 **RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
 
 The design is flat, so the flat timing that sign-off reports is the block's own timing.
 
-![Routed block, run signoff-6: met2 to met5](runs/riverain_dfe_final.png)
+![Routed block, run signoff-7: met2 to met5](runs/riverain_dfe_final.png)
 
 ## Targets and results
 
-Figures come from run signoff-6 (RTL of 84315ff, flow of 194701a) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Figures come from run signoff-7 (RTL of 84315ff, flow of 39e58b3) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | burst latency, last sample to last LLR | 45,000 cycles | 15,685 (to the first LLR at the port) | bench `test=workload` |
 | burst interval, samples back to back | 45,000 cycles | 15,672 | bench `test=backtoback` |
 | fixed point against float64 at raw BER 1e-2 | 0.2 dB | at most 0.06 dB | model accuracy run, seed 1 |
-| setup, both modes, ss tt ff | 0 violations | met: +0.123 ns ss, +3.730 ns tt, +4.447 ns ff (func) | signoff-6 |
-| hold, both modes, ss tt ff | 0 violations | met: +0.244 ns ss, +0.099 ns tt, +0.048 ns ff, the same in shift | signoff-6 |
-| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.787 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-6 clock report |
-| clock skew | 0.6 ns (target 0.25) | 0.510 ns ss, 0.178 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-6 clock report |
-| clock net slew | 0.5 ns | met: 0.464 ns at `clk_dsp_tap_170/A` at ss | signoff-6 clock report |
-| clock pin slew at tt | 150 ps | met: 122.5 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-6 |
-| clock trunk on met3 and met4 only | no run over 5 um below met3 | missed after eight attempts: 26 runs (all clk_dsp), the longest 54.0 um; 0 after the detailed route | signoff-6 clock report |
-| clock trunk double spacing | 0.60 um on met3 and met4 | met: 0 places below, closest 0.613 um | signoff-6 trunk spacing check |
-| global route overflow | 0 | 0 | signoff-6 |
-| detailed route, opens and rules | clean | clean: 0 opens, shorts or violations on 62,330 signal nets | signoff-6 |
-| antennas | clean | clean: 0 nets | signoff-6 |
-| data slew | 1.0 ns | met: 0 pins over at any corner, worst 0.838 ns at an SRAM address pin at ss | signoff-6 |
-| static IR drop per rail | 2% | 0.24% (4.27 mV on vssd1) at 74.9 mW | signoff-6 |
-| DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-6 |
-| LVS | clean | clean: 441,117 instances, 62,354 nets, 173 ports | signoff-6 |
+| setup, both modes, ss tt ff | 0 violations | met: +0.027 ns ss, +3.740 ns tt, +4.450 ns ff (func) | signoff-7 |
+| hold, both modes, ss tt ff | 0 violations | met: +0.218 ns ss, +0.086 ns tt, +0.054 ns ff, the same in shift | signoff-7 |
+| clock insertion at ss with aging | 4.0 ns (target 3.5) | 3.794 ns, over the target after three attempts (best 3.754 ns, signoff-1 routed) | signoff-7 clock report |
+| clock skew | 0.6 ns (target 0.25) | 0.521 ns ss, 0.179 ns ff, over the target after three attempts (best 0.443 ns, signoff-1 routed) | signoff-7 clock report |
+| clock net slew | 0.5 ns | met: 0.469 ns at `clk_dsp_tap_170/A` at ss | signoff-7 clock report |
+| clock pin slew at tt | 150 ps | met: 121.8 ps worst, 0 of 5,107 pins over (sign-off clocks check) | signoff-7 |
+| clock trunk on met3 and met4 only | no run over 5 um below met3 | met: 0 runs on either clock (26 in signoff-6) | signoff-7 clock report |
+| clock trunk double spacing | 0.60 um on met3 and met4 | met: 0 places below, closest 0.626 um | signoff-7 trunk spacing check |
+| global route overflow | 0 | 0 | signoff-7 |
+| detailed route, opens and rules | clean | clean: 0 opens, shorts or violations on 62,336 signal nets | signoff-7 |
+| antennas | clean | clean: 0 nets | signoff-7 |
+| data slew | 1.0 ns | met: 0 pins over at any corner, worst 0.804 ns at an SRAM address pin at ss | signoff-7 |
+| static IR drop per rail | 2% | 0.24% (4.27 mV on vssd1) at 74.9 mW | signoff-7 |
+| DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-7 |
+| LVS | clean | clean: 441,140 instances, 62,360 nets, 173 ports | signoff-7 |
 | starting utilization | 45% | 45.06% | place-3 |
 | aspect ratio | 1.4 | 2600.84 x 1857.76 um core (1.40) | place-3 |
-| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-6 |
-| scan | 8 chains within 5% | 638 to 639 flops, 1 lockup latch | signoff-6 |
-| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-6 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-6 coverage check |
-| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-6 mutants check |
+| outline | 4,950,000 um2 | 4,945,393 um2 (2631.20 x 1879.52 um) | signoff-7 |
+| scan | 8 chains within 5% | 638 to 639 flops, 1 lockup latch | signoff-7 |
+| synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-7 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-7 coverage check |
+| mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-7 mutants check |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports and the integration notes. In signoff-6 every sign-off check passes: lock, design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack, clocks, electrical, routing, antenna, DRC, LVS, parasitics and goals. The project's own checks pass except the clock report: the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, the trunk spacing check, and the fault cases that CI runs.
+Closed: the specification and interface (`doc/`), the bit-exact model and float64 reference (`model/`), the RTL (`rtl/`, one lane, frozen), unit benches against the model (`tests/units/`), the top-level testbench from the interface specification (`tb/`), the constraints for both modes, the grade set-up script (`grade3/grade3.tcl`, which names nothing of this block and takes its SRAMs from the caller), the flow from synthesis to GDS, the hand-off views, the derated timing reports and the integration notes. In signoff-7 every sign-off check passes: lock, design, size, structure, crossings, bench, coverage, mutants, gatesim, equivalence, rtl, placement, macros, grid, power, IR, corners, SDC, constrained, exceptions, slack, clocks, electrical, routing, antenna, DRC, LVS, parasitics and goals. So do the project's own checks: the clock report with every trunk on met3 and met4, the floorplan and scan check, the SDC derate check, the four-state X-check, the scan shift simulation through every chain, the scan procedure check, the views read as a parent would, the trunk spacing check, and the fault cases that CI runs.
 
-Open, each with its figure and cause in `signoff/pending` and the records "Sixth sign-off run" and "Trunk layers, eighth attempt":
+The trunk nets are routed first and alone in the route stage, with met1 and met2 closed outside windows of 1.355 um around their pins. Rounds of the antenna repair in that pass give them their diodes, each diode with a window of its own, and no later router run routes a trunk net again (record "Trunk layers, ninth attempt (antenna rounds)"). The antenna stage and the ECO place new cells under blockages over the trunk wires, and they stop and name the net if a trunk net would have to be routed again (`make antenna-trunk-fault`).
 
-- 26 trunk runs below met3 on signoff-6's final database (longest 54.0 um on met1), after eight attempts. The route stage now routes the trunk nets first and alone, with met1 and met2 closed outside windows of 1.355 um around their pins, and holds their wires while the other nets route. It leaves no run, and neither do the trunk nets routed alone on the clock tree database (`make trunk-trial`). Every run left is on one of the trunk nets that the antenna stage gives diodes and routes again together with the signal nets, where the lower layers cannot be closed to them.
-- the plan's insertion (3.5 ns) and skew (0.25 ns) targets, after three attempts: 3.787 ns and 0.510 ns at ss in signoff-6, within the limits
+Open, each with its figure and cause in `signoff/pending` or the records "Seventh sign-off run" and "Trunk layers, ninth attempt (antenna rounds)":
+
+- the plan's insertion (3.5 ns) and skew (0.25 ns) targets, after three attempts: 3.794 ns and 0.521 ns at ss in signoff-7, within the limits
 - six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
 - the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
+- setup at ss has +0.027 ns of margin at sign-off, against +0.123 ns in signoff-6, after the ECO's second pass lost 10 ps; the cause was not analysed
+- with the trunk nets alone on the clock tree database (`make trunk-trial`), 2 runs below met3 remain beside the solver's clock gate, where the trial puts diodes that the route stage does not; the route stage has none
 
-The antenna stage repeats exactly: two runs on one routed database gave the same database byte for byte, for the flow of signoff-5 and for that of signoff-6. The difference between signoff-4 and signoff-5 was not reproduced.
+The antenna stage repeated exactly for the flows of signoff-5 and signoff-6: two runs on one routed database gave the same database byte for byte. That test was not run on signoff-7's flow. The clone's trunk rounds, signal pass, antenna stage and first ECO pass printed the same report lines as the checkout's run of the same commit, time lines aside.
 
 ## Running it
 
