@@ -153,6 +153,16 @@ insertion / skew at ss, final        3.787 /       3.794 /
 
 ``runs/trunk_diodes_signoff-7.png`` (``make gate-image GATE_AREA="1750 1296 1792 1318"``) shows the diodes that the trunk pass gave ``clk_dsp_second_8`` around ``clk_dsp_delay_670``, with the trunk wires alone on met1 to met4 and every cell outline. The clock report counts no run over 5 um below met3 on that net.
 
+Release bars
+------------
+
+``signoff run signoff/riverain_dfe.toml --release -j 8 --out build/signoff/release`` was then run once on the same build in the clone, from 07:14 to 07:43. It ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS riverain_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with the ``runs/signoff.csv`` that ``--record`` had written.
+
 The pending list now holds only the plan's insertion and skew targets, rewritten with signoff-7's figures. They are the project's own rows, whose keys name no check of the command.
 
 Open

@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Signed off (release 1.3).** Run signoff-7 is `make signoff RECORD=1` in a clean clone of commit 39e58b3 with an empty build folder and the locked limits beside it, run once through without a stop in 3 hours 11 minutes (record "Seventh sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. Every project check passes, the clock report included: no clock trunk runs below met3, where signoff-6 had 26 such runs. The plan's insertion and skew targets (3.5 ns and 0.25 ns) are still missed after three attempts. The figures stay within the requirements' limits, and both targets stand in the pending list.
+**Signed off (release 1.3).** Run signoff-7 is `make signoff RECORD=1` in a clean clone of commit 39e58b3 with an empty build folder and the locked limits beside it, run once through without a stop in 3 hours 11 minutes (record "Seventh sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. `signoff run --release` on the same build then gave SIGNOFF PASS with 30 checks passed, record included. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. Every project check passes, the clock report included: no clock trunk runs below met3, where signoff-6 had 26 such runs. The plan's insertion and skew targets (3.5 ns and 0.25 ns) are still missed after three attempts. The figures stay within the requirements' limits, and both targets stand in the pending list.
 
 Release 1.3 is the commit that records run signoff-7, and the integration notes describe it. Release 1.2 (tag v1.2) records run signoff-6, which passed the sign-off command with 26 trunk runs below met3 and was not signed off (record "Sixth sign-off run"). Release 1.1 (tag v1.1) records run signoff-5, and release 1.0 (tag v1.0) run signoff-2.
 
