@@ -23,7 +23,7 @@ model-test:
 
 # SIMULATION
 units:
-	for unit in ingest chest lanes solver feedback softbit ctrl; do bash tests/units/$$unit/run.sh || exit 1; done
+	for unit in ingest chest lanes solver feedback softbit ctrl sram; do bash tests/units/$$unit/run.sh || exit 1; done
 
 bench:
 	bash tests/run_bench.sh

@@ -7,6 +7,7 @@ module dfe_sram_1024x8
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  mem_req_t  [PORT0_REQUESTERS-1:0]    port0_request,   // read or write
   input  mem_read_t [PORT1_REQUESTERS-1:0]    port1_request,   // read only
   output logic      [7:0]                     port0_data,      // cycle c + 3
@@ -67,19 +68,40 @@ module dfe_sram_1024x8
     address1 <= port1_selected.address[9:0];
   end
 
+  // PORT CLOCKS
+  // Each port's clock passes only the edge on which the macro latches a
+  // registered chip select, so an idle port draws no clock-pin energy. A
+  // macro that sees no edge keeps dout and its latched inputs.
+  logic port0_clk;
+  logic port1_clk;
+
+  dfe_clock_gate u_gate_port0 (
+    .clk       (clk),
+    .enable    (!chip_select0_n),
+    .scan_en   (scan_en),
+    .gated_clk (port0_clk)
+  );
+
+  dfe_clock_gate u_gate_port1 (
+    .clk       (clk),
+    .enable    (!chip_select1_n),
+    .scan_en   (scan_en),
+    .gated_clk (port1_clk)
+  );
+
   // MACRO
   logic [7:0]  macro_dout0;
   logic [7:0]  macro_dout1;
 
   sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (chip_select0_n),
     .web0   (write_enable0_n),
     .wmask0 (1'b1),
     .addr0  (address0),
     .din0   (write_data0),
     .dout0  (macro_dout0),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (chip_select1_n),
     .addr1  (address1),
     .dout1  (macro_dout1)

@@ -7,6 +7,7 @@ module dfe_sram_256x32
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  mem_req_t  [PORT0_REQUESTERS-1:0]    port0_request,   // read or write
   input  mem_read_t [PORT1_REQUESTERS-1:0]    port1_request,   // read only
   output logic      [31:0]                    port0_data,      // cycle c + 3
@@ -67,27 +68,74 @@ module dfe_sram_256x32
     address1 <= port1_selected.address[7:0];
   end
 
+  // PORT CLOCKS
+  // Each port's clock passes only the edge on which the macro latches a
+  // registered chip select, so an idle port draws no clock-pin energy. A
+  // macro that sees no edge keeps dout and its latched inputs.
+  logic port0_clk;
+  logic port1_clk;
+
+  dfe_clock_gate u_gate_port0 (
+    .clk       (clk),
+    .enable    (!chip_select0_n),
+    .scan_en   (scan_en),
+    .gated_clk (port0_clk)
+  );
+
+  dfe_clock_gate u_gate_port1 (
+    .clk       (clk),
+    .enable    (!chip_select1_n),
+    .scan_en   (scan_en),
+    .gated_clk (port1_clk)
+  );
+
   // MACRO
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (chip_select0_n),
     .web0   (write_enable0_n),
     .wmask0 (4'hF),
     .addr0  (address0),
     .din0   (write_data0),
     .dout0  (macro_dout0),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (chip_select1_n),
     .addr1  (address1),
     .dout1  (macro_dout1)
   );
 
+  // READ STAGE CLOCK
+  // The read stage is clocked only in the cycle in which it takes its data,
+  // so its enable is the registered chip select delayed to that cycle. The
+  // chip select itself is two cycles early.
+  logic read0_capture;
+  logic read1_capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read0_capture <= 1'b0;
+      read1_capture <= 1'b0;
+    end else begin
+      read0_capture <= !chip_select0_n && write_enable0_n;
+      read1_capture <= !chip_select1_n;
+    end
+  end
+
+  logic read_clk;
+
+  dfe_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (read0_capture || read1_capture),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   // READ CAPTURE
   // dout changes after the falling edge, so the capture flops take it with no logic in front.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     port0_data <= macro_dout0;
     port1_data <= macro_dout1;
   end

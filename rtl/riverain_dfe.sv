@@ -572,6 +572,7 @@ module riverain_dfe
   dfe_sram_512x32 #(.PORT0_REQUESTERS(3), .PORT1_REQUESTERS(2)) u_buf_a0 (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (scan_en),
     .port0_request ({bank_request(ingest_a_port0, !ingest_bank),
                      bank_request(chest_a_port0, !processed_bank),
                      bank_request(sequence_a_port0, !processed_bank)}),
@@ -584,6 +585,7 @@ module riverain_dfe
   dfe_sram_512x32 #(.PORT0_REQUESTERS(3), .PORT1_REQUESTERS(2)) u_buf_a1 (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (scan_en),
     .port0_request ({bank_request(ingest_a_port0, ingest_bank),
                      bank_request(chest_a_port0, processed_bank),
                      bank_request(sequence_a_port0, processed_bank)}),
@@ -596,6 +598,7 @@ module riverain_dfe
   dfe_sram_512x32 #(.PORT0_REQUESTERS(3), .PORT1_REQUESTERS(2)) u_buf_b0 (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (scan_en),
     .port0_request ({bank_request(ingest_b_port0, !ingest_bank),
                      bank_request(chest_b_port0, !processed_bank),
                      bank_request(sequence_b_port0, !processed_bank)}),
@@ -608,6 +611,7 @@ module riverain_dfe
   dfe_sram_512x32 #(.PORT0_REQUESTERS(3), .PORT1_REQUESTERS(2)) u_buf_b1 (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (scan_en),
     .port0_request ({bank_request(ingest_b_port0, ingest_bank),
                      bank_request(chest_b_port0, processed_bank),
                      bank_request(sequence_b_port0, processed_bank)}),
@@ -627,6 +631,7 @@ module riverain_dfe
   dfe_sram_512x32 #(.PORT0_REQUESTERS(2), .PORT1_REQUESTERS(1)) u_cov (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (scan_en),
     .port0_request ({sequence_cov_port0, solver_cov_port0}),
     .port1_request (solver_cov_port1),
     .port0_data    (),
@@ -640,6 +645,7 @@ module riverain_dfe
   dfe_sram_256x32 #(.PORT0_REQUESTERS(4), .PORT1_REQUESTERS(3)) u_taps (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (scan_en),
     .port0_request ({chest_taps_port0, sequence_taps_port0, solver_taps_port0, window_read}),
     .port1_request ({sequence_taps_port1, solver_taps_port1, feedback_taps_port1}),
     .port0_data    (taps_port0_data),
@@ -650,6 +656,7 @@ module riverain_dfe
   dfe_sram_1024x8 #(.PORT0_REQUESTERS(1), .PORT1_REQUESTERS(1)) u_llr (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (scan_en),
     .port0_request (feedback_llr_port0),
     .port1_request (softbit_llr_port1),
     .port0_data    (),

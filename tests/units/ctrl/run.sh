@@ -15,18 +15,20 @@ done
 
 rtl="rtl/dfe_pkg.sv rtl/dfe_sync2.sv rtl/dfe_reset_sync.sv rtl/dfe_cdc_handshake.sv rtl/dfe_cdc_reset.sv
      rtl/dfe_cdc_config.sv rtl/dfe_cdc_status.sv rtl/dfe_cdc_window.sv rtl/dfe_ahb.sv rtl/dfe_regs.sv
-     rtl/dfe_ctrl.sv rtl/dfe_sram_256x32.sv"
+     rtl/dfe_ctrl.sv rtl/dfe_sram_256x32.sv rtl/dfe_clock_gate.sv tests/xcheck/sky130_fd_sc_hd__sdlclkp_4.v"
 
 echo '`timescale 1ns/1ps' > "$out/timescale.v"
 status=0
 
 # MEMORY WRAPPERS
+# Icarus prints its own $finish notice after the bench's last line, which is left out of the verdict.
 iverilog -g2012 -o "$out/tb_sram.vvp" -s tb_sram "$out/timescale.v" rtl/dfe_pkg.sv rtl/dfe_sram_512x32.sv \
-  rtl/dfe_sram_256x32.sv rtl/dfe_sram_1024x8.sv tests/units/ctrl/tb_sram.sv "$out"/models/*.v \
+  rtl/dfe_sram_256x32.sv rtl/dfe_sram_1024x8.sv rtl/dfe_clock_gate.sv tests/xcheck/sky130_fd_sc_hd__sdlclkp_4.v \
+  tests/units/ctrl/tb_sram.sv "$out"/models/*.v \
   > "$out/build_sram.log" 2>&1 || { cat "$out/build_sram.log"; echo "FAIL sram: build"; exit 1; }
 vvp -n "$out/tb_sram.vvp" > "$out/sram.log" 2>&1 || true
 grep -E "^(ERROR|PASS|FAIL)" "$out/sram.log" | head -20
-tail -n 1 "$out/sram.log" | grep -q "^PASS sram" || status=1
+grep -v '\$finish called at' "$out/sram.log" | tail -n 1 | grep -q "^PASS sram" || status=1
 
 # Two requesters on one port, and a write under a read, must trip the wrapper's assertions.
 for misuse in conflict collision; do
@@ -44,7 +46,7 @@ iverilog -g2012 -o "$out/tb_ctrl.vvp" -s tb_ctrl "$out/timescale.v" $rtl tests/u
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; echo "FAIL ctrl: build"; exit 1; }
 vvp -n "$out/tb_ctrl.vvp" > "$out/run.log" 2>&1 || true
 grep -E "^(ERROR|PASS|FAIL)" "$out/run.log" | head -40
-tail -n 1 "$out/run.log" | grep -q "^PASS ctrl" || status=1
+grep -v '\$finish called at' "$out/run.log" | tail -n 1 | grep -q "^PASS ctrl" || status=1
 
 # CHECKER SELF-TEST
 # A destination that takes any request it sees, as if no reset were ever signalled, must fail.

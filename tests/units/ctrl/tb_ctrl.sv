@@ -311,6 +311,7 @@ module tb_ctrl;
   dfe_sram_256x32 #(.PORT0_REQUESTERS(2), .PORT1_REQUESTERS(1)) u_taps (
     .clk           (clk_dsp),
     .rst_n         (dsp_rst_n),
+    .scan_en       (1'b0),
     .port0_request ({bench_taps_port0, window_read}),
     .port1_request (bench_taps_port1),
     .port0_data    (taps_port0_data),

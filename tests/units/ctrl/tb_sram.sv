@@ -32,6 +32,7 @@ module tb_sram;
   dfe_sram_512x32 #(.PORT0_REQUESTERS(2), .PORT1_REQUESTERS(2)) u_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .port0_request (buffer_port0),
     .port1_request (buffer_port1),
     .port0_data    (port0_data[0]),
@@ -41,6 +42,7 @@ module tb_sram;
   dfe_sram_256x32 #(.PORT0_REQUESTERS(2), .PORT1_REQUESTERS(2)) u_taps (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .port0_request (taps_port0),
     .port1_request (taps_port1),
     .port0_data    (port0_data[1]),
@@ -50,6 +52,7 @@ module tb_sram;
   dfe_sram_1024x8 #(.PORT0_REQUESTERS(2), .PORT1_REQUESTERS(2)) u_llr (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .port0_request (llr_port0),
     .port1_request (llr_port1),
     .port0_data    (llr_port0_data),

@@ -32,6 +32,7 @@ grep -q "^PASS solver_fp" "$out/run_fp.log" || status=1
 # SOLVER
 python3 tests/units/solver/gen_vectors.py "$out/vectors" > "$out/vectors.log"
 verilator $flags --top-module tb_dfe_solver --Mdir "$out/obj" -o tb $rtl rtl/dfe_sram_512x32.sv rtl/dfe_sram_256x32.sv \
+  rtl/dfe_clock_gate.sv tests/models/sky130_fd_sc_hd__sdlclkp_4.v \
   "$out/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$out/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
   tests/units/solver/tb_dfe_solver.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 grep -E "%Warning" "$out/build.log" | grep -v -e tests/ -e "$out/" || true

@@ -57,6 +57,7 @@ module tb_dfe_solver;
   dfe_sram_512x32 u_cov (
     .clk,
     .rst_n,
+    .scan_en       (1'b0),
     .port0_request (cov_port0),
     .port1_request (cov_port1),
     .port0_data    (cov_port0_data),
@@ -66,6 +67,7 @@ module tb_dfe_solver;
   dfe_sram_256x32 u_taps (
     .clk,
     .rst_n,
+    .scan_en       (1'b0),
     .port0_request (taps_port0),
     .port1_request (taps_port1),
     .port0_data    (taps_port0_data),
