@@ -6,7 +6,6 @@ namespace eval clock_tree {
     variable count 0                ;# cells added, for their names
     variable target                 ;# clock -> middle arrival that balancing aims at
     array set target {}
-    variable gated {}               ;# taps behind a clock gate
     variable stage_delay 0.18       ;# one clkbuf_2 into a tap, slow corner, aged
     variable taps                   ;# clock -> {inst ...}, the cells that head the leaf trees
     array set taps {}
@@ -79,26 +78,83 @@ proc clock_tree::driver {net} {
     return "NULL"
 }
 
+proc clock_tree::drives_macro {gate} {
+    set net [[output_pin $gate] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [loads $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Unit gates drive registers, port gates an SRAM clock pin.
 proc clock_tree::gates {clock} {
     set found {}
     foreach iterm [loads [port_net $clock]] {
-        if {[is_gate [$iterm getInst]]} {
-            lappend found [$iterm getInst]
+        set inst [$iterm getInst]
+        if {[is_gate $inst] && ![drives_macro $inst]} {
+            lappend found $inst
         }
     }
     return $found
 }
 
-# The SRAM clock pins leave the port net until the leaf nets exist.
-proc clock_tree::take_macro_pins {clock} {
-    set taken {}
+proc clock_tree::port_gates {clock} {
+    set found {}
     foreach iterm [loads [port_net $clock]] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            $iterm disconnect
-            lappend taken $iterm
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is on the clock port net, not behind a port gate"
+        }
+        if {[is_gate $inst] && [drives_macro $inst]} {
+            lappend found $inst
         }
     }
-    return $taken
+    return $found
+}
+
+# The registers that launch into a port gate's macro port are the drivers
+# of the port's address, data and control pins and of the gate's enable,
+# traced back through buffers and inverters.
+proc clock_tree::launch_registers {clock gate} {
+    set port_net [port_net $clock]
+    set macro_pin [lindex [loads [[output_pin $gate] getNet]] 0]
+    set macro [$macro_pin getInst]
+    set port [string index [[$macro_pin getMTerm] getName] end]
+    set starts [list [$gate findITerm GATE]]
+    foreach iterm [$macro getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[regexp "^(csb|web|wmask|addr|din)${port}(\\\[|$)" $name] && [$iterm getNet] ne "NULL"} {
+            lappend starts $iterm
+        }
+    }
+    set found {}
+    foreach start $starts {
+        set net [$start getNet]
+        while {$net ne "NULL"} {
+            set inst [driver $net]
+            if {$inst eq "NULL"} break
+            if {[[$inst getMaster] isSequential]} {
+                set clock_pin [$inst findITerm CLK]
+                if {$clock_pin ne "NULL" && [$clock_pin getNet] eq $port_net && $clock_pin ni $found} {
+                    lappend found $clock_pin
+                }
+                break
+            }
+            if {![regexp {__(buf|inv|clkbuf|clkinv|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} break
+            set net "NULL"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+    }
+    return $found
 }
 
 # GEOMETRY
@@ -203,12 +259,10 @@ proc clock_tree::centre_gate {gate} {
 # middle of their clusters and hang on group buffers beside the gate, so
 # that the gate drives a few short loads.
 proc clock_tree::gate_head {clock gate limit reach group_size group_reach} {
-    variable gated
     centre_gate $gate
     set output [[output_pin $gate] getNet]
     $output setSigType CLOCK
     set taps [make_taps $clock $output $limit $reach]
-    lappend gated {*}[lmap item $taps {[lindex $item 0] getInst}]
     set groups [group_taps ${clock}_gated $taps $group_size $group_reach]
     foreach item $groups {
         [lindex $item 0] connect $output
@@ -304,10 +358,10 @@ proc clock_tree::make_taps {clock source limit reach} {
 # taps. Gates take the place of group buffers. The inverters
 # drive the long runs because a clkinv_16 is about 0.25 ns faster than a
 # clkbuf_16 on a millimetre of trunk at the slow corner, and two levels of
-# them keep the polarity. The root drives about root_fanout first-level
-# inverters and no more, since each one adds its share of the long runs
-# to the root's load.
-proc clock_tree::build_trunk {clock taps gates group_size fanout root_fanout roots fractions reaches} {
+# them keep the polarity. A first-level inverter drives at most
+# first_fanout second-level ones and a root at most root_fanout first-level
+# ones, since each load adds its share of the long runs.
+proc clock_tree::build_trunk {clock taps gates group_size fanout first_fanout root_fanout fractions reaches} {
     variable trunk_buffer
     variable trunk_inverter
     variable heads
@@ -326,8 +380,7 @@ proc clock_tree::build_trunk {clock taps gates group_size fanout root_fanout roo
     # Inverter levels, grouped from the bottom and placed from the top
     set seconds [bisect $leaves $fanout $second_reach]
     set second_points [lmap group $seconds {centroid $group}]
-    set first_size [expr {max(1, ([llength $seconds] + $root_fanout - 1) / $root_fanout)}]
-    set firsts [bisect [lmap group $seconds point $second_points {list $group {*}$point}] $first_size 100000.0]
+    set firsts [bisect [lmap group $seconds point $second_points {list $group {*}$point}] $first_fanout 100000.0]
     lassign $fractions first_fraction second_fraction
     set first_count 0
     set second_count 0
@@ -357,7 +410,7 @@ proc clock_tree::build_trunk {clock taps gates group_size fanout root_fanout roo
     # first-level inverters
     set root_cells {}
     set root_count 0
-    foreach group [bisect $first_pins [expr {max(1, ([llength $first_pins] + $roots - 1) / $roots)}] 100000.0] {
+    foreach group [bisect $first_pins $root_fanout 100000.0] {
         set root [add_cell $trunk_buffer ${clock}_root_[incr root_count] $root_x $root_y]
         connect_loads $root ${clock}_root_$root_count $group
         [input_pin $root] connect $port
@@ -382,14 +435,15 @@ proc clock_tree::connect_loads {cell name items} {
 
 # LEAVES
 
-# Every net below the tree cells that heads reach, with the sinks on it.
+# Every net below the tree cells and port gates that heads reach, with the
+# sinks on it.
 proc clock_tree::below {net} {
     set nets [list $net]
     set sinks {}
     for {set index 0} {$index < [llength $nets]} {incr index} {
         foreach iterm [loads [lindex $nets $index]] {
             set inst [$iterm getInst]
-            if {[is_tree_cell $inst]} {
+            if {[is_tree_cell $inst] || [is_gate $inst]} {
                 set next [[output_pin $inst] getNet]
                 if {$next ne "NULL"} {
                     lappend nets $next
@@ -402,47 +456,42 @@ proc clock_tree::below {net} {
     return [list $nets $sinks]
 }
 
-# Each SRAM clock pin joins the nearest leaf net of an ungated tap, so that
-# it sits at the same depth as the registers around it.
-proc clock_tree::hang_macro_pins {clock pins} {
+# PORT GATES
+
+# A port gate takes the place of a tap. It stands beside its macro clock
+# pin, and a group buffer of its own drives it together with the taps of
+# the registers that launch into the port, so that launch and capture
+# share the tree down to the last stage.
+proc clock_tree::port_head {clock gate registers limit reach} {
     variable taps
-    variable gated
-    set leaves {}
-    foreach tap $taps($clock) {
-        if {$tap in $gated} continue
-        lassign [below [[output_pin $tap] getNet]] nets sinks
-        foreach net $nets {
-            set registers 0
-            foreach iterm [loads $net] {
-                if {![is_tree_cell [$iterm getInst]]} {
-                    incr registers
-                }
-            }
-            if {$registers} {
-                lappend leaves [list $net {*}[[driver $net] getLocation]]
-            }
-        }
+    variable trunk_buffer
+    variable count
+    set macro_pin [lindex [loads [[output_pin $gate] getNet]] 0]
+    lassign [clear_of_macros {*}[pin_point $macro_pin]] x y
+    [input_pin $gate] disconnect
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [[output_pin $gate] getNet] setSigType CLOCK
+    set items [list [list [input_pin $gate] {*}[location [input_pin $gate]]]]
+    set register_items {}
+    foreach iterm $registers {
+        $iterm disconnect
+        lappend register_items [list $iterm {*}[location $iterm]]
     }
-    set hung 0
-    foreach iterm $pins {
-        lassign [pin_point $iterm] px py
-        set best ""
-        set best_distance ""
-        foreach leaf $leaves {
-            lassign $leaf net x y
-            set distance [expr {abs($x - $px) + abs($y - $py)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            error "no leaf net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        $iterm connect $best
-        incr hung
+    foreach group [bisect $register_items $limit $reach] {
+        set name ${clock}_tap_[incr count]
+        lassign [centroid $group] tap_x tap_y
+        set tap [add_cell $trunk_buffer $name $tap_x $tap_y]
+        connect_loads $tap $name $group
+        lappend taps($clock) $tap
+        lappend items [list [input_pin $tap] {*}[location [input_pin $tap]]]
     }
-    return $hung
+    lappend taps($clock) $gate
+    set name ${clock}_port_group_[incr count]
+    lassign [centroid $items] x y
+    set group [add_cell $trunk_buffer $name $x $y]
+    connect_loads $group $name $items
+    return [list [input_pin $group] {*}[location [input_pin $group]]]
 }
 
 proc clock_tree::pin_point {iterm} {

@@ -20,12 +20,19 @@ read_sdc constraints/func.sdc
 set_dont_use {*__probe* *__lpflow* *__clkdly* *__dlygate* *__dlymetal* *__edf* *__sedf*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# MACRO CLOCK PINS
-# The tree builder would give the SRAM clock pins a macro tree of their
-# own, clocked apart from the registers. They are taken off here and hung
-# on the nearest leaf net once the leaves exist.
-set macro_pins [clock_tree::take_macro_pins clk_dsp]
-puts "cts: [llength $macro_pins] SRAM clock pins held back"
+# SRAM PORT GATES
+# Each SRAM port's clock gate leaves the port net together with the
+# registers that launch into the port. The gate then stands beside its
+# macro clock pin in place of a tap, under a group buffer that also drives
+# those registers' taps.
+set port_heads {}
+set launch_count 0
+foreach gate [clock_tree::port_gates clk_dsp] {
+    set registers [clock_tree::launch_registers clk_dsp $gate]
+    incr launch_count [llength $registers]
+    lappend port_heads [clock_tree::port_head clk_dsp $gate $registers 24 150.0]
+}
+puts "cts: [llength $port_heads] SRAM port gates with $launch_count launch registers"
 
 # TAPS
 # Each tap is a clkbuf_16 that drives at most 24 registers within 150 um,
@@ -47,8 +54,10 @@ puts "cts: clk_dsp has [llength $taps] free taps and [llength $gates] gates"
 # clkinv_16 carry the long runs. A first-level inverter drives at most two
 # second-level ones: with three, clk_dsp_first_4 spread over 1.4 mm of
 # trunk and gave 0.511 ns at clk_dsp_second_9/A routed in signoff-3. Each
-# root drives at most two first-level inverters (four roots over six), as
-# one root for each inverter gave the port net 0.45 ns at placement.
+# root drives at most two first-level inverters, as one root for each
+# inverter gave the port net 0.45 ns at placement. With the SRAM port
+# heads the second level has 16 inverters, and a first-level inverter
+# sized by the root count drove four of them, 0.2 ns later at every sink.
 # First-level inverters stand 25% of the way from the port to their loads
 # and second-level ones 60% of the way from there to the middle of their
 # groups, so that no level's wire is much longer than the others'. Of the
@@ -57,16 +66,13 @@ puts "cts: clk_dsp has [llength $taps] free taps and [llength $gates] gates"
 # nets) and 0.45 ns for the tree of signoff-3. A second-level inverter
 # drives leaves within 700 um, since one that spread over 3.2 mm of wire
 # gave 0.61 ns.
-set trunk [clock_tree::build_trunk clk_dsp $taps $gates 8 5 5 3 {0.25 0.6} {500.0 700.0}]
+set trunk [clock_tree::build_trunk clk_dsp $taps [concat $gates $port_heads] 8 5 2 2 {0.25 0.6} {500.0 700.0}]
 puts "cts: clk_dsp trunk $trunk"
 
 set hclk_taps [clock_tree::make_taps hclk [clock_tree::port_net hclk] 24 150.0]
-set trunk [clock_tree::build_trunk hclk $hclk_taps {} 8 5 4 1 {0.3 0.6} {500.0 700.0}]
+set trunk [clock_tree::build_trunk hclk $hclk_taps {} 8 5 2 2 {0.3 0.6} {500.0 700.0}]
 puts "cts: hclk taps [llength $hclk_taps], trunk $trunk"
 puts [format "time: trunk built at %d s" [expr {[clock seconds] - $start}]]
-
-set hung [clock_tree::hang_macro_pins clk_dsp $macro_pins]
-puts "cts: $hung SRAM clock pins hung on leaf nets"
 
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
