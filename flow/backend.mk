@@ -80,14 +80,19 @@ $(BUILD)/clock_%_slow.txt $(BUILD)/clock_%_fast.txt: $(BUILD)/%.odb $(call stamp
 	-CLOCK_DB=$(BUILD)/$*.odb CLOCK_CORNER=fast CLOCK_SUMMARY=$(BUILD)/clock_$*_fast.txt $(OPENROAD) flow/clock_report.tcl > $(BUILD)/clock_$*_fast.log 2>&1
 	test -s $(BUILD)/clock_$*_slow.txt && test -s $(BUILD)/clock_$*_fast.txt
 
-ECO_SUMMARIES = $(foreach stage,route eco2_patched,$(BUILD)/timing_$(stage)_func.txt $(BUILD)/timing_$(stage)_shift.txt \
+ECO_SUMMARIES = $(foreach stage,route eco_patched eco2_patched,$(BUILD)/timing_$(stage)_func.txt $(BUILD)/timing_$(stage)_shift.txt \
 	$(BUILD)/clock_$(stage)_slow.txt $(BUILD)/clock_$(stage)_fast.txt)
 
-$(BUILD)/eco.odb: $(BUILD)/eco2_patched.odb $(ECO_SUMMARIES) $(call stamps,flow/eco_compare.tcl)
-	PATCHED=eco2_patched tclsh flow/eco_compare.tcl > $(BUILD)/eco_compare.log 2>&1 || (cat $(BUILD)/eco_compare.log; exit 1)
-	cat $(BUILD)/eco_compare.log
-	cp $(BUILD)/eco2_patched.odb $@
-	for corner in slow typical fast; do cp $(BUILD)/eco2_patched_$$corner.spef $(BUILD)/eco_$$corner.spef; done
+# The better of the two passes is kept, and it may be no worse than the
+# routed database.
+$(BUILD)/eco.odb: $(BUILD)/eco2_patched.odb $(ECO_SUMMARIES) $(call stamps,flow/eco_compare.tcl flow/eco_choice.tcl)
+	CHOICE=$(BUILD)/eco_choice.txt tclsh flow/eco_choice.tcl > $(BUILD)/eco_choice.log 2>&1 || (cat $(BUILD)/eco_choice.log; exit 1)
+	cat $(BUILD)/eco_choice.log
+	kept=$$(cat $(BUILD)/eco_choice.txt); \
+	PATCHED=$$kept tclsh flow/eco_compare.tcl > $(BUILD)/eco_compare.log 2>&1 || { cat $(BUILD)/eco_compare.log; exit 1; }; \
+	cat $(BUILD)/eco_compare.log; \
+	cp $(BUILD)/$$kept.odb $@; \
+	for corner in slow typical fast; do cp $(BUILD)/$${kept}_$$corner.spef $(BUILD)/eco_$$corner.spef; done
 
 $(BUILD)/eco_slow.spef: $(BUILD)/eco.odb
 	test -s $@
@@ -152,6 +157,16 @@ clock-report-fault: $(BUILD)/place.odb
 # one with no trunk wire at the rule's width. The good block must pass.
 trunk-spacing-fault: $(KIT)/stamp
 	bash tests/trunk_spacing/faults.sh $(BUILD)/faults/trunk_spacing
+
+# Hold at every SRAM data, address and control pin in each mode at each
+# corner, on a placed database with its tree (the tree stage's by default).
+HOLD_DB ?= $(BUILD)/cts.odb
+.PHONY: macro-hold
+macro-hold: $(HOLD_DB)
+	for mode in func shift; do \
+	  MODE=$$mode HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(BUILD)/macro_hold_$$mode.txt $(OPENROAD) flow/macro_hold.tcl > $(BUILD)/macro_hold_$$mode.log 2>&1 || { tail -5 $(BUILD)/macro_hold_$$mode.log; exit 1; }; \
+	  cat $(BUILD)/macro_hold_$$mode.txt; \
+	done
 
 # TRUNK TRIAL
 # The trunk nets routed alone on the clock-tree database, and the clock
