@@ -46,6 +46,44 @@ scan-procedures: $(BUILD)/place.odb
 eco-compare-faults:
 	bash tests/eco/compare_faults.sh
 
+# POWER
+# Port duty of the bench's workload run, the clock-pin power that the
+# Liberty gives for it, and the flow's own power report by group, unit and
+# instance from a gate-level run of the workload on POWER_SOURCE's netlist.
+POWER = build/power
+POWER_SOURCE ?= $(BUILD)
+POWER_RUN ?= $(POWER)/final
+POWER_INPUTS = POWER_DB=$(POWER_SOURCE)/final.odb POWER_NETLIST=$(POWER_SOURCE)/final.v POWER_SPEF=$(POWER_SOURCE)/eco_typical.spef
+.PHONY: power-duty power-predict power-predict-fault power-activity power-report power-report-fault
+
+power-duty:
+	bash tests/power/duty.sh
+
+power-predict: power-duty
+	python3 tests/power/predict.py --duty $(POWER)/duty.txt --out $(POWER)/prediction.txt
+
+power-predict-fault: power-duty
+	mkdir -p $(POWER)/faults
+	grep -v '^u_llr  *port1' $(POWER)/duty.txt > $(POWER)/faults/duty_missing_port.txt
+	! python3 tests/power/predict.py --duty $(POWER)/faults/duty_missing_port.txt --out $(POWER)/faults/prediction.txt
+
+power-activity: $(POWER_RUN)/workload.saif
+$(POWER_RUN)/workload.saif: $(POWER_SOURCE)/final.v tests/power/activity.sh
+	POWER_NETLIST=$< POWER_SAIF=$@ bash tests/power/activity.sh
+
+power-report: $(POWER_RUN)/workload.saif
+	$(POWER_INPUTS) POWER_SAIF=$< POWER_OUT=$(POWER_RUN) $(OPENROAD) flow/power_report.tcl > $(POWER_RUN)/power.log 2>&1 \
+		|| (tail -5 $(POWER_RUN)/power.log; exit 1)
+	grep -h '^power:\|^PASS power' $(POWER_RUN)/power.log
+	cat $(POWER_RUN)/groups.txt
+
+power-report-fault: $(POWER_RUN)/workload.saif
+	mkdir -p $(POWER)/faults/wrong_scope
+	sed '0,/^ (INSTANCE riverain_dfe_tb$$/s//(INSTANCE bench/' $< > $(POWER)/faults/wrong_scope/workload.saif
+	! $(POWER_INPUTS) POWER_SAIF=$(POWER)/faults/wrong_scope/workload.saif POWER_OUT=$(POWER)/faults/wrong_scope \
+		$(OPENROAD) flow/power_report.tcl > $(POWER)/faults/wrong_scope/power.log 2>&1
+	grep -h '^FAIL power: .* unannotated' $(POWER)/faults/wrong_scope/power.log
+
 # CONTINUOUS INTEGRATION
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
