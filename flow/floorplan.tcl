@@ -12,9 +12,14 @@ link_design $top
 set block [ord::get_db_block]
 
 # OUTLINE
-# The core holds the synthesized cells and macros at 45%. The margins keep
-# the die at the same 1.4 aspect as the core.
+# The core was sized at RTL freeze for 45% of that netlist's cells
+# (360,419 um2) and the macros, and the die area joined the limits then. It
+# keeps that size, so later RTL starts a little above 45%: the gated SRAM
+# ports of release 1.4 gave 45.13%, and a core sized for them a die of
+# 4,959,477 um2 against the 4,950,000 um2 goal. The margins keep the die at
+# the same 1.4 aspect as the core.
 set utilization 0.45
+set frozen_cell_area 360419.0
 set aspect 1.4
 set row_height 2.72
 set site_width 0.46
@@ -29,7 +34,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
