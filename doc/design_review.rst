@@ -120,3 +120,55 @@ Minor findings
    * - m6
      - SRAM timing rests on a typical-only Liberty and was not marked.
      - Every SRAM timing figure is marked as an estimate.
+
+Power recovery change (release 1.4)
+===================================
+
+The change that gates the SRAM port clocks was reviewed once, against the requirements and the released design, by one reader who had no part in it. Reads, writes, back-to-back and read-after-write accesses, an idle port that is then used, a reset in mid-access, scan shift and the enable mutants were worked through the gated ports cycle by cycle and showed no fault. The findings below were fixed in the plan before the RTL changed, and no target of release 1.3 was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first power targets (10 mW for the SRAMs, 30 mW in all) could not be met. The sign-off power check adds 4.0 mW for each SRAM whatever its activity (28.0 mW), and only the Liberty's clock-pin energy (27.5 mW) falls with gating, which leaves about 51 mW at the planned duties.
+     - serious
+     - Targets restated as at most 50 mW in all and at most 5 mW on the SRAM clock pins, with the 28.0 mW stated as fixed.
+     - sign-off power check and the flow's per-instance power report of the release run; port duties of the bench's workload run (``tests/power``)
+   * - P2
+     - A gate added one stage below a balanced tap puts the macro pins 0.43 to 0.59 ns late at ss, which gives 4.2 to 4.4 ns of insertion and 0.9 to 1.1 ns of skew.
+     - serious
+     - Each port gate takes the place of a tap beside its macro clock pin, driven by a group buffer, and the balancing walks through it to the macro pin.
+     - clock report at ss and ff on the tree stage's database before the RTL was committed; clock report of the release run
+   * - P3
+     - With the added stage on the capture side, hold at all 347 driven SRAM inputs falls by the gate's delay, to about -0.3, -0.11 and -0.06 ns at ss, tt and ff.
+     - serious
+     - With P2 the capture clock is back at the tap level, and the registers that launch into a port hang on taps of the same group buffer as its gate.
+     - ``make macro-hold`` on the tree stage's database in both modes; hold at every corner in both modes in the release run
+   * - P4
+     - The tree stage handed every gate on the port net to the unit-gate step, which builds taps from register loads and found none behind an SRAM gate (``max`` called with no arguments). Left out of that step, the gates would stay on the port net and pull it onto met1 and met2.
+     - serious
+     - The tree stage finds the port gates by their macro load and builds their heads in the step that used to hang the SRAM clock pins. No gate stays on the port net.
+     - tree stage on the changed netlist (14 port gates, 347 launch registers); clock report trunk count in the trunk trial and the release run
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - id
+     - finding
+     - fix and coverage
+   * - p1
+     - A read stage gated by the chip select would be clocked two cycles before ``dout`` is valid.
+     - Each read stage is enabled by the read delayed to its capture cycle. The wrapper bench checks every read's data at its stated latency.
+   * - p2
+     - Neither the locked bench nor the mutants can see a port clocked while idle, since a stuck-on enable is set aside.
+     - The wrapper bench (``tests/units/sram``) counts macro and read-stage clock edges against its requests on every port, and fails on an enable held at 1, on one extra edge and on one missing edge.
+   * - p3
+     - The tree stage's own arrival report walked clock buffers and inverters only, so the macro pins behind gates would first appear in the routed clock report.
+     - The arrival report and the balancing walk through the port gates. The tree stage reports 4,989 sinks, the 14 macro pins among them.

@@ -273,6 +273,8 @@ Memory wrappers
 
 Each wrapper takes a list of requesters on each port, asserts that at most one is active in a cycle, and registers the selected request next to the macro, so that address and control pins are driven by flops. The macro latches them on the next rising edge and presents read data after the falling edge, and a flop beside the macro captures ``dout`` on the following rising edge with no logic in between. For the four burst buffers and COV a second register carries ``dout1`` from the far edge into the band, and ``dout0`` is delayed by one stage to match.
 
+Each macro port has its own clock gate (``dfe_clock_gate``) whose enable is the port's registered chip select. The chip select is stable for the whole cycle before the edge on which the macro latches it, so the port gets exactly one rising and one falling edge for each access and none while it is idle. An idle macro keeps ``dout`` and its latched inputs. The read stages are gated as well, each by the read delayed to the cycle in which it captures, never by the chip select, which is two cycles early. For the four burst buffers and COV the port 1 capture stage at the far edge has a gate of its own (enable ``read1_capture``), and the band stages share one (``read0_capture``, ``read0_forward`` or ``read1_forward``). TAPS has one gate for both read stages. The LLR read stage has 16 flops and stays on the free clock, since its gate and tap would cost more than they save. Every gate takes SCE from ``scan_en``, so shift clocks every port and stage.
+
 The kit gives these macros a typical (1.8 V, 25 C) Liberty only, so every SRAM timing figure in this project is an estimate. The SDC derates the macros by 10% for on-chip variation, twice the cells' 5%, with the aging factor on top. A read requested in cycle c returns its data in cycle ``c + 3`` (TAPS and LLR) or ``c + 4`` (buffers and COV). A write requested in cycle c reaches the array in cycle ``c + 2``, so a read of the same address must be requested in cycle ``c + 2`` or later. The wrapper asserts that port 0 never writes the address that port 1 reads in the same macro cycle.
 
 Port use by phase
@@ -355,9 +357,9 @@ tap clkbuf_16 into 40 registers     0.50
 total                               3.1-3.2
 ==================================  =========
 
-The limit is 4.0 ns and our target 3.5 ns. The tree as built has one clkbuf_16 at the port, four first-level clkinv_16 placed 20% along their runs, a second inverter level 65% of the way to the groups, clkbuf_16 group buffers and the unit clock gates, and clkbuf_16 taps of at most 40 registers within 200 um. The SRAM clock pins hang on the taps beside the flops. Groups are balanced first, and taps get clkbuf_2 stages only where they would otherwise be more than 0.08 ns early. The trunk nets, from the root to the last buffer level, carry a double-width and double-spacing rule on met3 and met4.
+The limit is 4.0 ns and our target 3.5 ns. The tree as built has one clkbuf_16 at the port, four first-level clkinv_16 placed 20% along their runs, a second inverter level 65% of the way to the groups, clkbuf_16 group buffers and the unit clock gates, and clkbuf_16 taps of at most 40 registers within 200 um. Each SRAM clock pin is driven by its port gate, which stands beside the pin in place of a tap. A group buffer of its own drives the gate together with the taps of the registers that launch into that port, so that launch and capture share the tree down to the last stage, and the balancing walks through the gate to the macro pin. Groups are balanced first, and taps get clkbuf_2 stages only where they would otherwise be more than 0.08 ns early. The trunk nets, from the root to the last buffer level, carry a double-width and double-spacing rule on met3 and met4.
 
-On placement wires this gives 3.689 ns of insertion at ss with the aging derate and 0.285 ns of skew (0.159 ns at ff), within the limits but above our targets. The latest sinks sit behind the solver and feedback clock gates, one stage deeper than a free group, which is 0.2 ns more than the budget above (see the clock tree record in ``runs/``). Routed and extracted (run signoff-1), the tree gives 3.754 ns of insertion and 0.443 ns of skew at ss and 0.192 ns at ff. Trunk nets that drive a clock gate or an SRAM directly are routed partly on met1 and met2, since the router gives the clock layers only to clock nets without a register pin, and the record Routing, ECO and the first sign-off in runs says how we will change that.
+On placement wires this gives 3.689 ns of insertion at ss with the aging derate and 0.285 ns of skew (0.159 ns at ff), within the limits but above our targets. The latest sinks sit behind the solver and feedback clock gates, one stage deeper than a free group, which is 0.2 ns more than the budget above (see the clock tree record in ``runs/``). Routed and extracted (run signoff-1), the tree gives 3.754 ns of insertion and 0.443 ns of skew at ss and 0.192 ns at ff. With the SRAM port gates of release 1.4 the tree has 16 second-level inverters (10 before), so the first level is sized by its own fanout (two second-level inverters each, two first-level ones to a root) and not by the root count. The tree stage then reads 3.637 ns of insertion and 0.306 ns of skew at ss, with the 14 macro pins among 4,989 sinks, and the route of the checkout 3.864 ns and 0.536 ns (record "Power recovery: gated SRAM port clocks" in ``runs/``). Trunk nets that drive a clock gate or an SRAM directly are routed partly on met1 and met2, since the router gives the clock layers only to clock nets without a register pin, and the record Routing, ECO and the first sign-off in runs says how we will change that.
 
 Power grid
 ----------
@@ -365,3 +367,22 @@ Power grid
 The grid has met1 rails, met4 straps of 1.6 um every 27.14 um and met5 straps of 1.6 um every 27.2 um across the die, with the block's supply pins at both ends of every met5 strap. The met5 straps cross the SRAMs and land on the vertical met4 sides of their supply rings.
 
 The drop limit is 2% per rail (36 mV at 1.8 V), shared between the block and the parent, and our target is 1.5% for the block. As an estimate before any power run, with about 90 mW in the block (28 mW of it the seven SRAMs at 4 mW each), each net carries about 50 mA over about 34 met5 straps. A strap 2,631 um long at about 0.029 ohm per square has about 48 ohm, and fed at both ends with an even load its middle drops about ``1.5 mA x 48 ohm / 8 = 9 mV``, or 0.5%, before the met4 and rail share. The sign-off IR check will replace this estimate.
+
+Power
+-----
+
+The sign-off power check runs the bench's workload run (bursts paced one per timeslot, 200,931 cycles) at tt 25 C 1.80 V and adds 4.0 mW for each SRAM whatever its activity, 28.0 mW in all. The kit's SRAM Liberty puts the rest of the macros' power on ``clk0`` and ``clk1``, with the same energy on every edge whether the port is selected or not: 13.81 pJ for the 32x512, 9.59 pJ for the 32x256 and 9.39 pJ for the 8x1024. A port clocked every cycle at 78 MHz therefore draws ``2 x 13.81 pJ x 78 MHz = 2.15 mW`` (1.50 and 1.46 mW for the smaller macros), and the 14 ports 27.5 mW.
+
+With the ports gated, each draws that figure times its duty, the fraction of cycles with its registered chip select low. The duties of the workload run (``tests/power/duty.sh``) lie between 0.7% (LLR, TAPS port 0) and 8.8% (COV port 1), and 3.0% over all ports, which gives 0.83 mW on the clock pins. The gated read stages hold 704 scan flops, each 0.046 pJ a cycle on its clock pin at tt, and their gates are open 1.2% to 8.8% of the cycles, which saves about 2.4 mW more.
+
+=====================================  ===========  ===========
+group                                  release 1.3  budget 1.4
+=====================================  ===========  ===========
+SRAMs, fixed by the sign-off check     28.0 mW      28.0 mW
+SRAM clock pins                        27.5 mW      at most 5 mW (0.8 expected)
+clock network and registers            17.1 mW      about 14.7 mW
+combinational                          2.2 mW       2.2 mW
+total                                  74.9 mW      at most 50 mW
+=====================================  ===========  ===========
+
+The release 1.3 figures are those of its sign-off power check (run signoff-7). The budget rests on the Liberty energies and the duties above, and the release run's power check replaces it.

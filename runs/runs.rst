@@ -391,3 +391,27 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 markers, 0 router violations; 0 trunk runs below met3
      - Seventh sign-off run
+   * - trials-10
+     - f642a0d; trees of a97a1e4 and its four variants on one placed database, then ``make trunk-trial`` and the route stage of 195d2ed in the checkout, through the antenna stage
+     - clock tree trials; full route to ``route.odb``
+     - 1
+     - 57,909
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - 0 router violations; clock report fails on 4 trunk runs below met3 and 2 clock slews over 0.5 ns (0.583 ns); insertion 3.864 ns, skew 0.536 ns
+     - Power recovery: gated SRAM port clocks
+   * - signoff-8
+     - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of 501cb7f with the locked limits beside it, run once through
+     - sign-off (SIGNOFF FAIL on the die area goal; clock report, scan procedure and views read fail)
+     - 1
+     - 57,902
+     - 482,455
+     - +0.048 (sign-off)
+     - 0
+     - +0.062 (ff, shift)
+     - 0
+     - 0 markers, 0 router violations; 4 trunk runs below met3; 45.4 mW
+     - Power recovery: gated SRAM port clocks

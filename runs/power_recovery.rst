@@ -1,0 +1,174 @@
+======================================
+Power recovery: gated SRAM port clocks
+======================================
+
+Release 1.3 (run signoff-7) draws 74.9 mW in the sign-off power check, and 55.6 mW of that is the SRAMs. The check adds 4.0 mW for each macro (28.0 mW). The kit's SRAM Liberty puts the rest on ``clk0`` and ``clk1``, with the same energy on every edge whether the port is selected or not, and every port was clocked every cycle. This record covers the measurement, the RTL and tree change that gates each port, and the runs that judged it.
+
+Measurement
+===========
+
+``make power-duty`` binds counters into the three wrapper modules and runs the locked bench's workload test (200,931 cycles with reset released, four bursts paced one per timeslot). The released wrappers of 84315ff give the same chip-select counts as the new ones, since the requests did not change. ``make power-predict`` takes the clock-pin energies from the SRAM Liberty (the ``rise_power`` and ``fall_power`` scalars of ``internal_power`` on ``clk0`` and ``clk1``, the same in every ``when`` state: 13.8084 pJ for 32x512, 9.5895 pJ for 32x256, 9.3891 pJ for 8x1024). Excerpt of ``runs/power_prediction.txt``::
+
+    instance  port   macro                               pJ/edge   cycles selected    duty  before mW  after mW
+    u_buf_a0  port0  sky130_sram_2kbyte_1rw1r_32x512_8   13.8084   200931     7926   3.94%      2.154     0.085
+    u_cov     port1  sky130_sram_2kbyte_1rw1r_32x512_8   13.8084   200931    17772   8.84%      2.154     0.191
+    u_taps    port1  sky130_sram_1kbyte_1rw1r_32x256_8    9.5895   200931    14024   6.98%      1.496     0.104
+    u_llr     port0  sky130_sram_1kbyte_1rw1r_8x1024_8    9.3891   200931     1392   0.69%      1.465     0.010
+    total                                                                            3.02%     27.464     0.830
+    read-stage flops: 2.387 mW saved
+    clock gates: 25 new (14 port, 11 read stage), 0.080 mW on their clock pins
+
+The duties are lower than the plan's estimate (7% to 29%), because one lane finishes a burst in 15,685 cycles and the workload run also holds the time before the first burst and after the last. The read stages were gated because the same report shows every always-clocked capture flop at about 3.2 uW (0.58 mW in each 512x32 wrapper). The ingest (1.24 mW over 389 flops), control (0.47 mW) and soft-bit (0.30 mW) registers were left free: the budget below is met without them.
+
+``make power-report`` is the flow's own report. It simulates the workload on the final netlist with Verilator and a SAIF trace (about 38 minutes, most of it the build), then reads the database, the typical SPEF and the SAIF in OpenSTA. On signoff-7's final database one pin of 210,002 is left unannotated (``u_llr/u_macro/wmask0[0]``, a constant), and the report is within 0.1 mW of the sign-off check in every group. Excerpt of ``runs/power_signoff-7.txt``::
+
+    group            internal  switching    leakage      total      share  instances
+    Sequential          7.026      0.210      0.000      7.236      15.5%       5107
+    Combinational       0.559      1.550      0.000      2.109       4.5%      55760
+    Clock network       4.784      5.084      0.000      9.868      21.1%       9306
+    Macro              27.464      0.000      0.108     27.571      58.9%          7
+    Total              39.830      6.844      0.108     46.782     100.0%      70180
+
+With the 28.0 mW that sign-off adds this is 74.78 mW against the check's 74.87 mW. Combinational power is 0.08 mW below the check's, which extracts and simulates on its own; the difference was not looked into. Four tool problems had to be worked round in the gate-level run (a Verilator internal error when bench variables are traced, flops set at time zero without ``--x-initial-edge``, OpenSTA's SAIF reader refusing ``/`` in names, and names with a leading underscore left out of the trace). ``tests/power/activity.sh`` says how.
+
+Clock tree with the port gates
+==============================
+
+Every tree below was built by the tree stage from one placed database, that of the checkout with the RTL of f642a0d (57,909 cells after synthesis, 96 more than release 1.3: 25 gates, 22 enable flops and their logic). Figures are the stage's own at ss with the aging derate, on placement wires.
+
+=====  ====================================================================  =========  =====  ==============================================
+tree   change                                                                insertion  skew   result
+=====  ====================================================================  =========  =====  ==============================================
+1      port gates beside their macro pins, each under a group buffer of      3.708 ns   0.302  16 second-level inverters (10 before), and the
+       its own with the taps of its 347 launch registers; trunk sized as                        first level sized from the root count gave four
+       before                                                                                   first-level inverters four loads each
+2      first-level inverters drive at most two second-level ones, roots at   3.637 ns   0.306  kept; 8 first-level inverters, 4 roots
+       most two first-level ones
+3      only launch registers within 400 um of the macro pin share the        3.817 ns   0.309  rejected; the new grouping put the feedback
+       gate's group buffer (269 of 347)                                                         branch on a root with 0.234 pF and a first-level
+                                                                                                inverter with 0.257 pF
+4      as 3, and a gated group halved while its taps and the gate span       3.802 ns   0.249  rejected; the feedback gate then drove 14
+       more than 1,000 um                                                                       group buffers, 0.584 ns slew at its output
+5      tree 2 built again from the committed scripts (a97a1e4)              3.637 ns   0.306  the stage repeats exactly
+=====  ====================================================================  =========  =====  ==============================================
+
+Signoff-7's tree read 3.498 ns and 0.253 ns at this stage. In every tree above the latest sinks sit behind the feedback section's clock gate, in a group of eight taps about 700 um east of the gate (the ``llr_write`` registers next to LLR). The group buffer stands beside the gate, so its net carries the whole distance: 0.253 pF, 0.709 ns and 0.40 ns of slew into taps that then take 0.548 ns. Signoff-7's placement had nine taps there, which the grouping split into two groups. The tree stage line of tree 2::
+
+    cts: 14 SRAM port gates with 347 launch registers
+    cts: clk_dsp trunk 92 taps, 30 gates, 53 group buffers and gates, 16 second and 8 first level inverters, 4 root buffers
+    cts: clk_dsp: 4989 sinks, insertion 3.637 ns, skew 0.306 ns (slow corner, late derate)
+
+The clock report on the tree's database counts the 14 macro pins behind their gates among 4,989 sinks, with insertion 3.646 ns and skew 0.306 ns at ss (1.486 ns and 0.195 ns at ff). Its worst clock slew is 0.472 ns at ``u_buf_b0/u_gate_port1/u_cell/CLK``: two address registers of that port stand about 1 mm away in the band, so the port's group net spans the macro. Tree 3 was the attempt to cut that net, and it lost 0.18 ns of insertion elsewhere.
+
+Hold at the SRAM inputs (``make macro-hold``, placement wires, the same in both modes):
+
+======  ==============================  ==================================
+corner  signoff-7's tree                tree 2
+======  ==============================  ==================================
+ss      +0.312 ns (``u_cov`` din0[29])  +0.433 ns (``u_buf_a0`` din0[23])
+tt      +0.152 ns (``u_taps`` addr1[6]) +0.244 ns (``u_buf_b0`` addr1[7])
+ff      +0.100 ns (``u_buf_b1`` din0[24]) +0.167 ns (``u_buf_b0`` addr1[7])
+======  ==============================  ==================================
+
+Sharing the group buffer with the launch registers gains hold at every corner. The finding that the gate would cost about 0.3 ns of hold at ss does not occur, since the gate stands where the tap stood.
+
+Trunk trial and route in the checkout
+=====================================
+
+``make trunk-trial`` on tree 2's database took 55, 13, 5, 1 and 0 trunk nets in its five rounds (649 trunk nets, 513 in release 1.3) and placed 206 diodes. Its clock report counts 6 trunk runs below met3, against 2 in signoff-7's trial::
+
+    FAIL clk_dsp: trunk net clk_dsp_group_504_net runs 6.6 um on met1
+    FAIL clk_dsp: trunk net clk_dsp_delay_742_net runs 5.6 um on met2
+    FAIL clk_dsp: trunk net clk_dsp_second_9_net runs 5.3 um on met1
+    FAIL clk_dsp: trunk net lane_seq_clk runs 5.2 um on met2
+    FAIL clk_dsp: trunk net clk_dsp_delay_734_net runs 5.2 um on met1
+
+``make route`` in the checkout then ran through the antenna stage. The trunk pass took 16, 4, 2 and 0 nets in four rounds (199 trunk diodes from the global route's repair, 243 after the pass), with 0 router violations in every round. The signal route ended with 0 router violations. The antenna stage added 1,387 diodes, freed no trunk net, routed one leaf clock net again (``clk_dsp_tap_80``), and left 4 nets over the rule for the ECO's rounds (5 in signoff-7). The clock report on ``route.odb`` fails::
+
+    clk_dsp slow: 4989 sinks, insertion 3.864 ns at u_feedback/llr_write[3]$_SDFF_PN1_/CLK, earliest 3.328 ns at u_buf_a1/write_data0[2]$_DFF_P_/CLK, skew 0.536 ns
+    FAIL clk_dsp: trunk net clk_dsp_second_9_net runs 10.9 um on met1
+    FAIL clk_dsp: trunk net clk_dsp_delay_742_net runs 5.6 um on met2
+    FAIL clk_dsp: trunk net clk_dsp_delay_676_net runs 5.2 um on met2
+    FAIL clk_dsp: trunk net lane_seq_clk runs 5.2 um on met2
+    FAIL clk_dsp: slew 0.501 ns over 0.5 ns at clk_dsp_gated_group_285/A
+    FAIL clk_dsp: slew 0.583 ns over 0.5 ns at u_buf_b0/u_gate_port1/u_cell/CLK
+
+Insertion (3.864 ns) and skew (0.536 ns, 0.185 ns at ff) stay within the limits. The failures have three causes, read from the wires and the placement:
+
+- ``u_buf_b0``'s port 1 group net spans the macro, from address registers about 1 mm away in the band to the gate at the ``clk1`` pin on the north edge. The tree stage read 0.472 ns there; routed it is 0.583 ns.
+- The feedback section's gate drives 11 group buffers, and the routed slew at their inputs reaches 0.501 ns (0.464 ns at the tree stage). Signoff-7's placement gave it 9.
+- The runs below met3 sit where the pin windows of several trunk cells merge. ``clk_dsp_second_9`` has a row of ten diodes from the global route's repair at 0.92 um pitch, and its 10.9 um of met1 runs along and beyond their joined windows. The three met2 runs of 5.2 to 5.6 um join two cells two rows apart: two delay stages that the legalizer put one above the other, and the lane sequencer's gate with a group buffer gathered beside it.
+
+None of these was fixed in this session.
+
+ECO second pass
+===============
+
+In signoff-7 the second ECO pass lost 10 ps of setup at ss. The worst path before and after is the same feedback path, ``u_feedback/decision_index[1]`` to ``u_feedback/s_coordinate[2][18]`` (+0.086 ns after the first pass, +0.026 ns after the second). The data path differs in two cells only::
+
+    first pass   3    0.028    0.465    0.460   14.514 v u_feedback/_23238_/Y (sky130_fd_sc_hd__nand2_1)
+                 1    0.018    0.346    0.556   15.069 ^ u_feedback/_23271_/Y (sky130_fd_sc_hd__nand3_1)
+    second pass  3    0.030    0.505    0.495   14.548 v u_feedback/_23238_/Y (sky130_fd_sc_hd__nand2_1)
+                 1    0.018    0.349    0.579   15.127 ^ u_feedback/_23271_/Y (sky130_fd_sc_hd__nand3_1)
+
+The second pass's timing repair sized ``u_feedback/_24093_`` from nand3_1 to nand3_2 to help ``s_coordinate[0][14]``. That cell is one of the three loads of ``_23238_``, a nand2_1, so the net gained 2 fF and the path through its sibling lost 58 ps. The repair's own estimate was +0.111 ns for the whole design, and the extraction gave +0.026 ns. ``flow/eco_choice.tcl`` now keeps the better of the two passes. On signoff-7's build the first pass is the faster (+0.036 ns at ss against +0.026 ns) but its electrical report lists 46 violations in each mode (diode pins at 1.06 ns against the 1.0 ns slew limit among them), so the second pass is kept, as it was.
+
+Release run signoff-8 (not signed off)
+======================================
+
+``make signoff RECORD=1`` ran once through in a clean clone of 501cb7f (RTL of f642a0d, tree of a97a1e4) with an empty build folder and the locked limits beside it, from 09:05 to 11:33. The ECO choice kept the second pass::
+
+    eco choice: eco_patched  not clean, func setup at slow 0.008 ns (func 41 electrical violators, shift 41 electrical violators)
+    eco choice: eco2_patched clean, func setup at slow 0.047 ns
+    eco choice: eco2_patched kept
+    eco comparison: no figure worse than the routed database
+
+The sign-off command passed every check but one::
+
+    PASS  power        4 of 4 items passed, 256 s
+    PASS  slack        42 of 42 items passed, 148 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 4.9595e+06 (at most 4.95e+06)
+    SIGNOFF FAIL riverain_dfe (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Three own checks failed:
+
+- the clock report, with the same four trunk runs below met3 and the same two clock slews over 0.5 ns (0.582 and 0.501 ns) as the route of the checkout; the clone and the checkout printed the same lines
+- the scan procedure check, because the clone's procedure file still gave the chains of release 1.3 (639 and 638 flops against 641); commit 1dadcca corrected it after the clone was taken
+- the views read, because the pins moved by about 1.36 um with the larger die and no longer match the integration notes' pin table
+
+The die grew because the floorplan sized the core from the synthesized cells, and the 25 gates and 22 enable flops added 0.35% of cell area. The floorplan now keeps the core that RTL freeze fixed (2600.84 x 1857.76 um, die 4,945,393 um2), which puts the new netlist at 45.08% at the floorplan. That change has run through the tree stage in the checkout only.
+
+==========================================  ==========================  ==========================
+figure                                      signoff-7 (release 1.3)     signoff-8
+==========================================  ==========================  ==========================
+workload power                              74.9 mW                     45.4 mW
+SRAMs (28.0 mW of it fixed by the check)    55.6 mW                     28.9 mW
+SRAM Liberty part (clock pins, leakage)     27.6 mW                     0.9 mW
+clock network                               9.9 mW                      9.0 mW
+sequential                                  7.2 mW                      5.2 mW
+combinational                               2.2 mW                      2.1 mW
+setup, func, ss / tt / ff                   +0.027 / +3.740 / +4.450    +0.048 / +3.729 / +4.497 ns
+setup, shift, ss / tt / ff                  +16.075 / +17.697 / +18.394 +16.536 / +17.967 / +18.581 ns
+hold, func, ss / tt / ff                    +0.218 / +0.086 / +0.054    +0.295 / +0.142 / +0.068 ns
+hold, shift, ss / tt / ff                   +0.218 / +0.086 / +0.054    +0.339 / +0.142 / +0.062 ns
+clk_dsp insertion / skew, ss (clock report) 3.794 / 0.521 ns            3.863 / 0.535 ns
+clk_dsp insertion / skew, ff                1.406 / 0.179 ns            1.439 / 0.184 ns
+worst clock net slew, ss                    0.469 ns                    0.582 ns (limit 0.5)
+trunk runs below met3                       0                           4
+trunk nets                                  513                         612 (clock report), 649 on the rule
+static IR drop                              0.24% (4.27 mV)             0.13% (2.34 mV)
+synthesized cells                           57,813                      57,902
+cell area                                   478,541 um2                 482,455 um2
+die area                                    4,945,393 um2               4,959,477 um2 (goal 4,950,000)
+==========================================  ==========================  ==========================
+
+The power targets are met: 45.4 mW against 50 mW, and about 0.9 mW of SRAM Liberty power against 5 mW for the clock pins (the check's macro figure, 28.946 mW, less the 28.0 mW that it adds, leakage included). Setup and hold are met in both modes at every corner, and hold improved at every corner. The clock targets of the job (insertion at most 4.0 ns, skew at most 0.6 ns) hold. The clock net slew, the trunk layers and the die area do not, so release 1.4 is not signed off and release 1.3 (tag v1.3) remains the signed-off design. ``signoff run --release`` was not run on this build.
+
+Open after this run
+===================
+
+- the slew of ``u_buf_b0``'s port 1 group net (0.582 ns), whose launch registers lie about 1 mm from the gate
+- the slew at the feedback gate's group buffers (0.501 ns), with 11 loads on the gate
+- four trunk runs below met3 where pin windows of several trunk cells merge (a row of ten diodes, delay stages two rows apart, a gate with a group buffer gathered beside it)
+- the flow with the held outline has not been routed; the release run must be repeated

@@ -2,11 +2,13 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
+**Signed-off design: release 1.3 (tag v1.3).** Main also holds the release 1.4 change, which gates the SRAM port clocks for power and is not signed off (see Release 1.4 below).
+
 **Signed off (release 1.3).** Run signoff-7 is `make signoff RECORD=1` in a clean clone of commit 39e58b3 with an empty build folder and the locked limits beside it, run once through without a stop in 3 hours 11 minutes (record "Seventh sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. `signoff run --release` on the same build then gave SIGNOFF PASS with 30 checks passed, record included. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. Every project check passes, the clock report included: no clock trunk runs below met3, where signoff-6 had 26 such runs. The plan's insertion and skew targets (3.5 ns and 0.25 ns) are still missed after three attempts. The figures stay within the requirements' limits, and both targets stand in the pending list.
 
 Release 1.3 is the commit that records run signoff-7, and the integration notes describe it. Release 1.2 (tag v1.2) records run signoff-6, which passed the sign-off command with 26 trunk runs below met3 and was not signed off (record "Sixth sign-off run"). Release 1.1 (tag v1.1) records run signoff-5, and release 1.0 (tag v1.0) run signoff-2.
 
-**RTL freeze** is declared on the RTL of commit 84315ff, which no later commit has changed: 57,813 standard cells and seven SRAMs after synthesis, 360,419 um2 of cells. From here an RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared on the RTL of commit f642a0d, the gated SRAM port clocks of release 1.4: 57,902 standard cells and seven SRAMs after synthesis (sign-off's count in signoff-8). The earlier freeze, on the RTL of 84315ff (57,813 cells, 360,419 um2), opened for this change only, with the power report of signoff-7 as the reason. From here an RTL change needs a reason from a report, a review or a failing test.
 
 The design is flat, so the flat timing that sign-off reports is the block's own timing.
 
@@ -34,6 +36,7 @@ Figures come from run signoff-7 (RTL of 84315ff, flow of 39e58b3) unless the row
 | antennas | clean | clean: 0 nets | signoff-7 |
 | data slew | 1.0 ns | met: 0 pins over at any corner, worst 0.804 ns at an SRAM address pin at ss | signoff-7 |
 | static IR drop per rail | 2% | 0.24% (4.27 mV on vssd1) at 74.9 mW | signoff-7 |
+| workload power (release 1.4 target) | 50 mW, of it at most 5 mW on the SRAM clock pins; the 28.0 mW that sign-off adds for the SRAMs is fixed | 74.9 mW in release 1.3 (27.6 mW SRAM Liberty part); 45.4 mW in signoff-8 (0.9 mW SRAM Liberty part), not signed off | signoff-7, signoff-8 power check |
 | DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-7 |
 | LVS | clean | clean: 441,140 instances, 62,360 nets, 173 ports | signoff-7 |
 | starting utilization | 45% | 45.06% | place-3 |
@@ -43,6 +46,23 @@ Figures come from run signoff-7 (RTL of 84315ff, flow of 39e58b3) unless the row
 | synthesized cells | 114,000 (1.5 x 76,000) | 57,813 standard cells and 7 SRAMs with LANES=1 | signoff-7 |
 | RTL coverage, lines and branches | 90% | 99.3% and 98.2% | signoff-7 coverage check |
 | mutants caught, all and control | 85% and 70% | 86.7% and 90% | signoff-7 mutants check |
+
+## Release 1.4 (in progress, not signed off)
+
+Each SRAM port's clock now passes through its own clock gate, enabled by the port's registered chip select, and the wrapper read stages are clocked only in the cycle in which they capture (25 gates). In the tree each port gate stands beside its macro clock pin in place of a tap, under a group buffer that also drives the taps of the registers that launch into that port. Run signoff-8 is `make signoff RECORD=1` of commit 501cb7f in a clean clone with the locked limits beside it, run once through (record "Power recovery: gated SRAM port clocks").
+
+| figure | signoff-7 (release 1.3) | signoff-8 |
+|---|---|---|
+| workload power | 74.9 mW | 45.4 mW |
+| SRAM Liberty part (clock pins and leakage) | 27.6 mW | 0.9 mW |
+| setup, func, ss / tt / ff | +0.027 / +3.740 / +4.450 ns | +0.048 / +3.729 / +4.497 ns |
+| hold, func, ss / tt / ff | +0.218 / +0.086 / +0.054 ns | +0.295 / +0.142 / +0.068 ns |
+| clk_dsp insertion / skew at ss | 3.794 / 0.521 ns | 3.863 / 0.535 ns |
+| worst clock net slew | 0.469 ns | 0.582 ns (limit 0.5) |
+| trunk runs below met3 | 0 | 4 |
+| die area | 4,945,393 um2 | 4,959,477 um2 (goal 4,950,000) |
+
+The power targets are met, and so are setup and hold in both modes at every corner, IR, DRC and LVS. The sign-off command failed on the die area goal, and the clock report failed on four trunk runs below met3 and two clock slews over 0.5 ns. The scan procedure check and the views read also failed, on chain lengths and pin positions that commits 1dadcca and 36346fe have since corrected (the floorplan now keeps the outline of RTL freeze). The next release run is still to be made.
 
 ## What is closed and what is open
 
@@ -55,7 +75,8 @@ Open, each with its figure and cause in `signoff/pending` or the records "Sevent
 - the plan's insertion (3.5 ns) and skew (0.25 ns) targets, after three attempts: 3.794 ns and 0.521 ns at ss in signoff-7, within the limits
 - six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
 - the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
-- setup at ss has +0.027 ns of margin at sign-off, against +0.123 ns in signoff-6, after the ECO's second pass lost 10 ps; the cause was not analysed
+- setup at ss had +0.027 ns of margin in signoff-7: the ECO's second pass sized up one load of a weak shared driver and lost 10 ps; the flow now keeps the better ECO pass, and in signoff-8 the second pass was the better (+0.048 ns)
+- release 1.4: the clock slews and trunk runs of signoff-8, and a release run on the held outline (`signoff/pending`, row `clock_report`)
 - with the trunk nets alone on the clock tree database (`make trunk-trial`), 2 runs below met3 remain beside the solver's clock gate, where the trial puts diodes that the route stage does not; the route stage has none
 
 The antenna stage repeated exactly for the flows of signoff-5 and signoff-6: two runs on one routed database gave the same database byte for byte. That test was not run on signoff-7's flow. The clone's trunk rounds, signal pass, antenna stage and first ECO pass printed the same report lines as the checkout's run of the same commit, time lines aside.
@@ -77,6 +98,9 @@ The machine needs `signoff` (the project's sign-off command; only its SIGNOFF PA
 | `make signoff` | the whole flow to GDS and hand-off views, the project's own checks (clock report on the final database at ss and ff with the trunk spacing check, floorplan and scan check, SDC derate check, X-check, scan shift simulation, scan procedure check, views read) and the full sign-off run in both modes; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make trunk-trial` | the trunk nets routed alone on the clock tree database with the route stage's rules and antenna rounds, the trunk nets that the repair would still take, and the clock report's count of their runs below met3 |
 | `make antenna-trunk-fault` | the fault case of the antenna stage: the last diode of the trunk pass taken out of the routed database, after which the stage must stop and name its trunk net |
+| `make macro-hold` | hold at every SRAM data, address and control pin in each mode and corner, on the tree stage's database (`HOLD_DB` for another) |
+| `make power-duty power-predict` | the port and read-stage duties of the bench's workload run, and the SRAM clock-pin power that the Liberty gives for them |
+| `make power-report` | the flow's own power report by group, unit and instance, from a gate-level SAIF of the workload on the final netlist (`POWER_SOURCE` names another build folder); about 40 minutes |
 | `make gate-image` | a picture of the solver's clock gate, its group buffers and the trunk wires around them, from the final database |
 | `make check derate scan-procedures` | the floorplan and scan check, the SDC derate check and the scan procedure check on the placed database |
 
