@@ -172,3 +172,15 @@ Open after this run
 - the slew at the feedback gate's group buffers (0.501 ns), with 11 loads on the gate
 - four trunk runs below met3 where pin windows of several trunk cells merge (a row of ten diodes, delay stages two rows apart, a gate with a group buffer gathered beside it)
 - the flow with the held outline has not been routed; the release run must be repeated
+
+Route with the held outline
+===========================
+
+With the outline held (36346fe) the placement changed, and the tree stage built a different tree from the same scripts: insertion 3.541 ns and skew 0.233 ns at ss (clock report 3.555 ns and 0.245 ns, worst clock slew 0.478 ns at the feedback gate's group buffers), SRAM-input hold +0.439, +0.247 and +0.169 ns at ss, tt and ff. The trunk trial took 4 rounds and left 2 runs below met3 (9.1 um of met1 on ``feedback_clk``, 5.2 um of met2 on ``clk_dsp_delay_749``). ``make route`` in the checkout ended the antenna stage with 0 router violations and 6 nets left for the ECO's rounds. The clock report on ``route.odb``::
+
+    clk_dsp slow: 4989 sinks, insertion 3.879 ns at u_cdc_window/u_handshake/source_reply_data[17]$_DFFE_PP_/CLK, earliest 3.305 ns at u_buf_a1/address0[1]$_DFF_P_/CLK, skew 0.574 ns
+    FAIL clk_dsp: trunk net clk_dsp_delay_749_net runs 5.2 um on met2
+    FAIL clk_dsp: slew 0.514 ns over 0.5 ns at clk_dsp_gated_group_288/A
+    FAIL clk_dsp: slew 0.567 ns over 0.5 ns at u_buf_b0/u_gate_port1/u_cell/CLK
+
+One trunk run is left of four, but both slews remain, and the skew at ss (0.574 ns) is now within 26 ps of the limit, although the tree stage read 0.233 ns. The two slews are structural (a port group net across the macro, and eleven group buffers on the feedback gate), and the next attempt must change those two places of the tree. No release run was made on this flow.

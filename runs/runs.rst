@@ -415,3 +415,15 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 markers, 0 router violations; 4 trunk runs below met3; 45.4 mW
      - Power recovery: gated SRAM port clocks
+   * - trials-11
+     - f642a0d RTL; outline held (36346fe); tree stage, ``make trunk-trial`` and the route stage in the checkout, through the antenna stage
+     - full route to ``route.odb``
+     - 1
+     - 57,909
+     - –
+     - +0.038 (tree stage)
+     - –
+     - +0.091 (tree stage)
+     - 0
+     - 0 router violations; clock report fails on 1 trunk run below met3 and 2 clock slews over 0.5 ns (0.567 ns); insertion 3.879 ns, skew 0.574 ns
+     - Power recovery: gated SRAM port clocks

@@ -76,7 +76,7 @@ Open, each with its figure and cause in `signoff/pending` or the records "Sevent
 - six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
 - the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
 - setup at ss had +0.027 ns of margin in signoff-7: the ECO's second pass sized up one load of a weak shared driver and lost 10 ps; the flow now keeps the better ECO pass, and in signoff-8 the second pass was the better (+0.048 ns)
-- release 1.4: the clock slews and trunk runs of signoff-8, and a release run on the held outline (`signoff/pending`, row `clock_report`)
+- release 1.4: two clock slews over 0.5 ns (the port 1 group net of `u_buf_b0` and the feedback gate's group buffers) and the trunk runs below met3, 4 in signoff-8 and 1 in the checkout's route of 36346fe on the held outline, whose skew at ss is 0.574 ns; no release run was made on that flow (`signoff/pending`, row `clock_report`)
 - with the trunk nets alone on the clock tree database (`make trunk-trial`), 2 runs below met3 remain beside the solver's clock gate, where the trial puts diodes that the route stage does not; the route stage has none
 
 The antenna stage repeated exactly for the flows of signoff-5 and signoff-6: two runs on one routed database gave the same database byte for byte. That test was not run on signoff-7's flow. The clone's trunk rounds, signal pass, antenna stage and first ECO pass printed the same report lines as the checkout's run of the same commit, time lines aside.
