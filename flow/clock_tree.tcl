@@ -257,17 +257,36 @@ proc clock_tree::centre_gate {gate} {
 
 # A gate stands at the centre of its registers. Its taps stand at the
 # middle of their clusters and hang on group buffers beside the gate, so
-# that the gate drives a few short loads.
-proc clock_tree::gate_head {clock gate limit reach group_size group_reach} {
+# that the gate drives a few short loads. A gate with more than
+# direct_limit group buffers drives one clkbuf_16 beside it, the gated
+# root, which drives them. The sdlclkp_4 output is a weak driver: with
+# the 11 group buffers of the feedback gate (0.10 to 0.11 pF) its routed
+# slew was 0.514 ns at ss, over the 0.5 ns limit. At ss the Liberty gives
+# the gate 0.63 ns into 0.11 pF and 0.29 ns into one clkbuf_16, and the
+# root 0.30 ns into the 0.11 pF, while the group buffers' input slew
+# falls from 0.5 to about 0.15 ns (0.14 ns less delay in each), so the
+# branch comes out faster, not later.
+proc clock_tree::gate_head {clock gate limit reach group_size group_reach direct_limit} {
+    variable trunk_buffer
+    variable count
     centre_gate $gate
     set output [[output_pin $gate] getNet]
     $output setSigType CLOCK
     set taps [make_taps $clock $output $limit $reach]
     set groups [group_taps ${clock}_gated $taps $group_size $group_reach]
-    foreach item $groups {
-        [lindex $item 0] connect $output
+    set cells [lmap item $groups {[lindex $item 0] getInst}]
+    if {[llength $groups] > $direct_limit} {
+        set name ${clock}_gated_root_[incr count]
+        set root [add_cell $trunk_buffer $name {*}[$gate getLocation]]
+        connect_loads $root $name $groups
+        [input_pin $root] connect $output
+        set cells [linsert $cells 0 $root]
+    } else {
+        foreach item $groups {
+            [lindex $item 0] connect $output
+        }
     }
-    gather [lmap item $groups {[lindex $item 0] getInst}] {*}[$gate getLocation]
+    gather $cells {*}[$gate getLocation]
     set clock_pin [$gate findITerm CLK]
     return [list $clock_pin {*}[location $clock_pin]]
 }
@@ -462,7 +481,18 @@ proc clock_tree::below {net} {
 # pin, and a group buffer of its own drives it together with the taps of
 # the registers that launch into the port, so that launch and capture
 # share the tree down to the last stage.
-proc clock_tree::port_head {clock gate registers limit reach} {
+# The clk1 pins are on the macro's far edge from the logic, so a port
+# group can run around a 416 um macro to its gate and out to launch
+# registers placed far from the macro: the group net of u_buf_b0's port 1
+# carried 0.33 pF of routed wire and gave 0.567 ns at ss. Where the gate
+# and its launch registers span more than span_limit um (half perimeter),
+# the registers more than near_reach um further from the gate than the
+# nearest one hang on relays, clkbuf_16 taps that stand beside the group
+# buffer and drive them directly over the long run. They keep the tap's
+# depth, and the group net keeps only the gate and the near taps. Relays
+# that drove taps put those registers a stage late, 0.10 to 0.15 ns past
+# every other sink at the tree stage.
+proc clock_tree::port_head {clock gate registers limit reach span_limit near_reach} {
     variable taps
     variable trunk_buffer
     variable count
@@ -472,13 +502,32 @@ proc clock_tree::port_head {clock gate registers limit reach} {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     [[output_pin $gate] getNet] setSigType CLOCK
-    set items [list [list [input_pin $gate] {*}[location [input_pin $gate]]]]
+    set gate_item [list [input_pin $gate] {*}[location [input_pin $gate]]]
     set register_items {}
     foreach iterm $registers {
         $iterm disconnect
         lappend register_items [list $iterm {*}[location $iterm]]
     }
-    foreach group [bisect $register_items $limit $reach] {
+    set near $register_items
+    set far {}
+    lassign [span [concat [list $gate_item] $register_items]] width height
+    if {[llength $register_items] > 1 && [microns [expr {$width + $height}]] > $span_limit} {
+        lassign $gate_item - gate_x gate_y
+        set distances [lmap item $register_items {
+            expr {abs([lindex $item 1] - $gate_x) + abs([lindex $item 2] - $gate_y)}
+        }]
+        set bound [expr {[tcl::mathfunc::min {*}$distances] + [dbu $near_reach]}]
+        set near {}
+        foreach item $register_items distance $distances {
+            if {$distance <= $bound} {
+                lappend near $item
+            } else {
+                lappend far $item
+            }
+        }
+    }
+    set items [list $gate_item]
+    foreach group [bisect $near $limit $reach] {
         set name ${clock}_tap_[incr count]
         lassign [centroid $group] tap_x tap_y
         set tap [add_cell $trunk_buffer $name $tap_x $tap_y]
@@ -490,7 +539,20 @@ proc clock_tree::port_head {clock gate registers limit reach} {
     set name ${clock}_port_group_[incr count]
     lassign [centroid $items] x y
     set group [add_cell $trunk_buffer $name $x $y]
+    set cells [list $group]
+    if {[llength $far]} {
+        foreach cluster [bisect $far $limit $near_reach] {
+            set relay_name ${clock}_port_relay_[incr count]
+            set relay [add_cell $trunk_buffer $relay_name $x $y]
+            connect_loads $relay $relay_name $cluster
+            lappend taps($clock) $relay
+            lappend items [list [input_pin $relay]]
+            lappend cells $relay
+        }
+    }
     connect_loads $group $name $items
+    lassign [$group getLocation] x y
+    gather $cells $x $y
     return [list [input_pin $group] {*}[location [input_pin $group]]]
 }
 
@@ -505,28 +567,9 @@ proc clock_tree::pin_point {iterm} {
 
 # BALANCE
 
-# Late arrival at the slow corner of every clock pin of a register, latch
-# or macro, keyed by instance and pin.
-proc clock_tree::arrivals {} {
-    set found {}
-    foreach pin [all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set found $iterm [get_property $pin arrival_max_rise]
-    }
-    return $found
-}
-
-# The sinks below each listed cell are brought towards a common middle
-# arrival by clkbuf_2 stages in front of the cell. The target is set once,
-# by the latest cell before any stage is added, and stages may carry a
-# cell's middle at most overshoot past it, so that rounding can't ratchet
-# the insertion up. Each stage stands 6 um left of the one it drives, so
-# that a chain keeps to its row and the pin windows of the route stay
-# apart. Stacked on one spot, the legalizer put the stages of a chain in
-# adjacent rows, where the router joined them on met2.
-proc clock_tree::balance {clock cells overshoot} {
-    variable target
-    variable delay_buffer
+# {cell middle} for each listed cell with sinks below it: the middle of
+# its sinks' earliest and latest arrival.
+proc clock_tree::middles {cells} {
     set arrival [arrivals]
     set middles {}
     foreach cell $cells {
@@ -541,6 +584,66 @@ proc clock_tree::balance {clock cells overshoot} {
         set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
         lappend middles [list $cell $middle]
     }
+    return $middles
+}
+
+# Points for a chain of stages in front of a cell at x y, width wide, 6 um
+# apart in its row, leftwards, else rightwards past the cell, else every
+# other row down or up:
+# the first way whose points all stay clear of the macros and the core's
+# edge. A chain that ran into a macro's margin was pushed onto one spot,
+# the legalizer stacked its stages in adjacent rows, and the router
+# joined two of them with 5.2 um of met2 (clk_dsp_delay_749, route of the
+# held outline).
+proc clock_tree::chain_points {x y width stages} {
+    set ways [list [list 0 [dbu -6.0] 0] [list $width [dbu 6.0] 0] [list 0 0 [dbu -10.88]] [list 0 0 [dbu 10.88]]]
+    foreach way $ways {
+        lassign $way offset step_x step_y
+        set points {}
+        set clear 1
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set point [list [expr {$x + $offset + $step_x * ($stage + 1)}] [expr {$y + $step_y * ($stage + 1)}]]
+            if {[clear_of_macros {*}$point] ne $point} {
+                set clear 0
+                break
+            }
+            lappend points $point
+        }
+        if {$clear} {
+            return $points
+        }
+    }
+    set points {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        lappend points [list [expr {$x - [dbu [expr {6.0 * ($stage + 1)}]]}] $y]
+    }
+    return $points
+}
+
+
+# Late arrival at the slow corner of every clock pin of a register, latch
+# or macro, keyed by instance and pin.
+proc clock_tree::arrivals {} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set found $iterm [get_property $pin arrival_max_rise]
+    }
+    return $found
+}
+
+# The sinks below each listed cell are brought towards a common middle
+# arrival by clkbuf_2 stages in front of the cell. The target is set once,
+# by the latest cell before any stage is added (or by the caller), and stages may carry a
+# cell's middle at most overshoot past it, so that rounding can't ratchet
+# the insertion up. Each stage stands 6 um from the one it drives, so
+# that a chain keeps to its row and the pin windows of the route stay
+# apart (chain_points). Stacked on one spot, the legalizer put the stages
+# of a chain in adjacent rows, where the router joined them on met2.
+proc clock_tree::balance {clock cells overshoot} {
+    variable target
+    variable delay_buffer
+    set middles [middles $cells]
     if {![info exists target($clock)]} {
         set target($clock) [tcl::mathfunc::max {*}[lmap item $middles {lindex $item 1}]]
     }
@@ -553,9 +656,10 @@ proc clock_tree::balance {clock cells overshoot} {
         if {$stages < 1} continue
         set pin [input_pin $cell]
         lassign [$cell getLocation] x y
+        set points [chain_points $x $y [[$cell getMaster] getWidth] $stages]
         for {set stage 0} {$stage < $stages} {incr stage} {
             set name ${clock}_delay_[incr count]
-            set delay [add_cell $delay_buffer $name [expr {$x - [dbu [expr {6.0 * ($stage + 1)}]]}] $y]
+            set delay [add_cell $delay_buffer $name {*}[lindex $points $stage]]
             set net [add_net $name]
             set upstream [$pin getNet]
             $pin disconnect

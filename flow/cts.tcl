@@ -24,13 +24,20 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Each SRAM port's clock gate leaves the port net together with the
 # registers that launch into the port. The gate then stands beside its
 # macro clock pin in place of a tap, under a group buffer that also drives
-# those registers' taps.
+# those registers' taps. Where the gate and the registers span more than
+# 800 um, registers more than 450 um further from the gate than the
+# nearest one hang on relays beside the group buffer
+# (clock_tree::port_head).
+# Of the 14 port groups of the held outline's tree, the four so split
+# (u_buf_b0 ports 0 and 1, u_buf_a0 ports 0 and 1) had the four highest
+# port-group slews of the route, 0.37 to 0.57 ns at ss; the others span
+# 420 to 690 um.
 set port_heads {}
 set launch_count 0
 foreach gate [clock_tree::port_gates clk_dsp] {
     set registers [clock_tree::launch_registers clk_dsp $gate]
     incr launch_count [llength $registers]
-    lappend port_heads [clock_tree::port_head clk_dsp $gate $registers 24 150.0]
+    lappend port_heads [clock_tree::port_head clk_dsp $gate $registers 24 150.0 800.0 450.0]
 }
 puts "cts: [llength $port_heads] SRAM port gates with $launch_count launch registers"
 
@@ -40,10 +47,12 @@ puts "cts: [llength $port_heads] SRAM port gates with $launch_count launch regis
 # at tt. Taps of 40 within 200 um gave 213 ps. Each unit gate stands at
 # the centre of its registers and drives the group buffers of its own
 # taps, eight taps within 500 um to a group. Smaller groups load the
-# gate's weak output more than they save below it.
+# gate's weak output more than they save below it. A gate with more than
+# four group buffers drives them through a gated root (the feedback gate
+# has 11, the solver gate 10; the others 1 to 4).
 set gates {}
 foreach gate [clock_tree::gates clk_dsp] {
-    lappend gates [clock_tree::gate_head clk_dsp $gate 24 150.0 8 500.0]
+    lappend gates [clock_tree::gate_head clk_dsp $gate 24 150.0 8 500.0 4]
 }
 set taps [clock_tree::make_taps clk_dsp [clock_tree::port_net clk_dsp] 24 150.0]
 puts "cts: clk_dsp has [llength $taps] free taps and [llength $gates] gates"
@@ -84,23 +93,32 @@ estimate_parasitics -placement
 # BALANCE
 # Group buffers and gates whose sinks are early get clkbuf_2 stages in
 # front, measured at the slow corner with the aging derate, and never so
-# many that they pass the latest. Taps then get stages of their own, as
-# many as bring them at most 0.08 ns past it. This keeps the stage count
-# near the group level's.
+# many that they pass the latest. Taps then get stages of their own,
+# towards the latest tap, never past it: a tap lands within one stage
+# (0.18 ns) below it. With the group level's target and 0.08 ns of
+# overshoot, taps stayed up to 0.1 ns below that target while the
+# widest groups' late taps stood 0.2 ns above it (0.328 ns of skew at the
+# tree stage of the relayed port groups).
 # hclk is brought to the arrival of clk_dsp. In shift mode one tester
 # clock drives both trees, and an early hclk tree launched the AHB
 # outputs ahead of that clock's mean arrival (output hold -0.074 ns at ff).
 clock_tree::report_arrivals {clk_dsp hclk} $build/cts_clock_unbalanced.txt
-foreach {level overshoot} {heads 0.0 taps 0.08} {
-    for {set round 1} {$round <= 3} {incr round} {
+foreach level {heads taps} {
+    if {$level eq "taps"} {
+        set clock_tree::target(clk_dsp) [tcl::mathfunc::max {*}[lmap item \
+            [clock_tree::middles $clock_tree::taps(clk_dsp)] {lindex $item 1}]]
+        set clock_tree::target(hclk) $clock_tree::target(clk_dsp)
+    }
+    for {set round 1} {$round <= 4} {incr round} {
         set added 0
         foreach clock {clk_dsp hclk} {
             if {$clock eq "hclk" && ![info exists clock_tree::target(hclk)]} {
                 set clock_tree::target(hclk) $clock_tree::target(clk_dsp)
             }
-            incr added [clock_tree::balance $clock [set clock_tree::${level}($clock)] $overshoot]
+            incr added [clock_tree::balance $clock [set clock_tree::${level}($clock)] 0.0]
         }
-        puts "cts: balance of $level, round $round added $added delay stages"
+        puts [format "cts: balance of %s towards %.3f ns, round %d added %d delay stages" \
+            $level $clock_tree::target(clk_dsp) $round $added]
         if {$added == 0} break
         detailed_placement
         estimate_parasitics -placement
