@@ -184,3 +184,50 @@ With the outline held (36346fe) the placement changed, and the tree stage built 
     FAIL clk_dsp: slew 0.567 ns over 0.5 ns at u_buf_b0/u_gate_port1/u_cell/CLK
 
 One trunk run is left of four, but both slews remain, and the skew at ss (0.574 ns) is now within 26 ps of the limit, although the tree stage read 0.233 ns. The two slews are structural (a port group net across the macro, and eleven group buffers on the feedback gate), and the next attempt must change those two places of the tree. No release run was made on this flow.
+
+Second tree: gated roots, relays and tap balancing
+==================================================
+
+The extracted figures of that route (``clock_report_slow.spef``) give the cause of each failure:
+
+- ``u_buf_b0``'s port 1 group net carried 0.326 pF of wire, run around the macro to the gate at ``clk1`` on the north edge and out to ``address1[0]``, ``address1[1]`` and ``chip_select1_n`` about 500 um south of the macro. Its clkbuf_16 had 0.565 ns at its own output, so the slew was the driver's load, not the wire's resistance.
+- The feedback gate drove 11 group buffers, 0.101 to 0.111 pF of which 0.077 to 0.087 pF were their pins. The Liberty gives the sdlclkp_4 output 0.41 ns of transition at 0.087 pF (ss).
+- The 5.2 um met2 run joined two delay stages of one chain in front of a tap beside LLR. Every point of the chain fell inside the macro's margin and was moved to the same spot at its edge, and the legalizer stacked the stages in adjacent rows.
+
+Four changes to the tree stage (commit 086aba4):
+
+- A unit gate with more than four group buffers drives one clkbuf_16 beside it, the gated root, which drives them (the feedback gate, 11, and the solver gate, 10). By the Liberty at ss the gate takes 0.63 ns into 0.11 pF and 0.29 ns into one clkbuf_16, the root 0.30 ns into the 0.11 pF, and each group buffer about 0.14 ns less with 0.15 ns of input slew in place of 0.5 ns, so the branch is faster, not later.
+- Where a port gate and its launch registers span more than 800 um (half perimeter), the registers more than 450 um further from the gate than the nearest one hang on relays: clkbuf_16 taps that stand beside the port's group buffer and drive those registers directly over the long run. This applies to four ports (``u_buf_b0`` and ``u_buf_a0``, both ports), the four highest port-group slews of the route (0.37 to 0.57 ns); the others span 420 to 690 um. The registers so moved keep the depth of a tap. The group buffer still drives the gate and the near taps, so that most launch registers share its net with the macro pin.
+- The points of a delay chain go 6 um to the left in the cell's row, else to the right past the cell, else every other row down or up: the first way whose points all stay clear of the macros and the core's edge.
+- Taps are balanced towards the latest tap, never past it, and the group level keeps its own target.
+
+Trees from the placed database of the checkout at 36346fe, figures of the stage at ss with the aging derate:
+
+=====  ====================================================================  =========  =====  ==============================================
+tree   change                                                                insertion  skew   result
+=====  ====================================================================  =========  =====  ==============================================
+6      held outline (36346fe), as above                                      3.541 ns   0.233  the route failed on two slews and one run
+7      gated roots, chain points, and relays that drive taps of the far      3.642 ns   0.397  rejected; the relayed taps came 0.10 to 0.15 ns
+       launch registers                                                                         after every other sink, and taps stood up to
+                                                                                                0.1 ns below the group level's target
+8      as 7, the relays drive the far registers themselves                   3.533 ns   0.328  rejected; taps from 3.205 to 3.533 ns, balanced
+                                                                                                to the group level's target plus 0.08 ns
+9      as 8, taps balanced towards the latest tap                            3.588 ns   0.245  kept (086aba4): 249 group-level and 366 tap
+                                                                                                stages, 754 trunk nets
+10     as 9, chain stages 14 um apart in place of 6 um                       3.607 ns   0.244  rejected at the trunk trial: 3 runs below met3
+=====  ====================================================================  =========  =====  ==============================================
+
+Tree 9's clock report on the tree database counts 4,989 sinks with insertion 3.595 ns and skew 0.242 ns at ss (1.494 ns and 0.180 ns at ff), worst clock slew 0.418 ns at ``clk_dsp_second_17/A`` (placement wires). SRAM-input hold (``make macro-hold``, the same in both modes) is +0.430, +0.242 and +0.166 ns at ss, tt and ff, against +0.439, +0.247 and +0.169 ns for tree 6 and +0.218, +0.085 and +0.054 ns in signoff-7.
+
+Its trunk trial took 67, 22, 7, 2 and 0 trunk nets in five rounds, placed 305 diodes, and left one run: 5.7 um of met1 on ``clk_dsp_delay_679``, along a row of seven diodes that the repair put at the input of that chain's first stage, on the long net of ``clk_dsp_second_11``. Tree 10's trial left three such runs (10.3, 9.3 and 5.7 um of met1), along rows of 17 to 35 diodes at chain inputs on second-level inverter nets. Each such row is a clkbuf_2 input at the end of a trunk of a millimetre or more, and its joined pin windows reach the next cell whatever the stage spacing. Wider spacing was therefore not taken.
+
+``make route`` in the checkout ran through the antenna stage. The trunk pass took 19, 11, 2 and 0 nets in four rounds (250 trunk diodes from the global route's repair, 314 after the pass), with 0 router violations in every round. The signal route ended with 0 router violations. The antenna stage added 1,481 diodes, freed no trunk net, routed five leaf clock nets again, and left 4 nets over the rule for the ECO's rounds. The clock report on ``route.odb`` passes at both corners::
+
+    clk_dsp slow: slew 0.378 ns on the port net, 0.265 ns on the root's output, worst 0.430 ns at clk_dsp_second_17/A
+    clk_dsp slow: 4989 sinks, insertion 3.847 ns at u_buf_b1/u_macro/clk1, earliest 3.377 ns at u_cov/address1[5]$_SDFF_PN0_/CLK, skew 0.469 ns
+    clock report: pass at the slow corner
+    clk_dsp fast: 4989 sinks, insertion 1.434 ns at u_buf_b1/address1[5]$_DFF_P_/CLK, earliest 1.267 ns at u_llr/u_macro/clk1, skew 0.167 ns
+    clock report: pass at the fast corner
+    trunk spacing: pass
+
+At the changed places the extracted slews at ss are 0.321 ns on ``u_buf_b0``'s port 1 group net (0.565 ns before; a delay stage beside the gate now drives its clock pin, at 0.077 ns), 0.297, 0.295 and 0.397 ns on the relays' nets (the last drives 11 registers of ``u_buf_a0``'s port 0), 0.089 ns at the feedback gate's output and 0.182 ns at its group buffers (0.514 ns before).

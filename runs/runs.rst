@@ -427,3 +427,15 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 router violations; clock report fails on 1 trunk run below met3 and 2 clock slews over 0.5 ns (0.567 ns); insertion 3.879 ns, skew 0.574 ns
      - Power recovery: gated SRAM port clocks
+   * - trials-12
+     - f642a0d RTL; trees 7 to 10 from the placed database of 36346fe, tree 9 kept (086aba4); ``make trunk-trial`` on trees 9 and 10, the route stage of tree 9 in the checkout, through the antenna stage
+     - full route to ``route.odb``
+     - 1
+     - 57,909
+     - –
+     - +0.038 (tree stage)
+     - –
+     - +0.083 (tree stage)
+     - 0
+     - 0 router violations; clock report passes at ss and ff: 0 trunk runs below met3, worst clock slew 0.430 ns, insertion 3.847 ns, skew 0.469 ns at ss
+     - Power recovery: gated SRAM port clocks
