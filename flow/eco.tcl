@@ -440,7 +440,14 @@ foreach name $free {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $build/${tag}_congestion.rpt
+# The incremental route can end with a few gcell edges over capacity at
+# the patch. Unless congestion is allowed, the router then reroutes every
+# net across those edges, held trunk nets among them, and drops a trunk
+# net's double-width rule to make room: in signoff-9 it took up
+# clk_dsp_gated_group_270 (GRT-0273) to clear 4 edges over capacity. The
+# detailed router settles edges that few; its violation count, the
+# routing check and the clock report judge the result.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${tag}_congestion.rpt
 report_trunk_guides "after the incremental route"
 puts "eco: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
 set lost {}
