@@ -483,6 +483,14 @@ set keep [keep_out $held]
 puts "eco: [dict size $held] clock nets held as fixed metal, with [llength [concat {*}[dict values $patches]]] patches and [llength $keep] keep-out boxes"
 detailed_route -min_access_points $access_points -output_drc $build/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 
+# The global router still holds the incremental route's usage, with the
+# edges that it left over capacity, and its antenna repair would write
+# guides marked congested, which the detailed router refuses (DRT-0352 on
+# signoff-9's routed database). An incremental route with nothing changed
+# reads the usage again from the routed wires: 0 edges over capacity there.
+global_route -start_incremental
+global_route -end_incremental
+
 # Rerouted nets can break antenna rules again. The first round is the
 # global router's repair, once, as it asks when it reads detailed routes,
 # and the trunk rule that its incremental route may drop (GRT-0273) is
