@@ -231,3 +231,43 @@ Its trunk trial took 67, 22, 7, 2 and 0 trunk nets in five rounds, placed 305 di
     trunk spacing: pass
 
 At the changed places the extracted slews at ss are 0.321 ns on ``u_buf_b0``'s port 1 group net (0.565 ns before; a delay stage beside the gate now drives its clock pin, at 0.077 ns), 0.297, 0.295 and 0.397 ns on the relays' nets (the last drives 11 registers of ``u_buf_a0``'s port 0), 0.089 ns at the feedback gate's output and 0.182 ns at its group buffers (0.514 ns before).
+
+Release run signoff-9 (stopped in the ECO)
+==========================================
+
+Run signoff-9 is ``make signoff RECORD=1`` of commit 086aba4 in a clean clone beside the checkout, with an empty build folder and the locked limits beside it, started at 15:16. It stopped at 16:25 in the first ECO pass::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_dsp_gated_group_270_net
+    Error: eco.tcl, 458 eco: the incremental global route took up 1 trunk nets: clk_dsp_gated_group_270_net
+
+The pass was run again in a scratch folder on the run's routed database, with the global router's congestion iterations printed. The incremental route of the patch (947 nets) ended with 4 gcell edges over capacity. The router then took up the nets that cross those edges and ran its congestion iterations again, and a double-width trunk net does not fit there (total overflow 400 to 2,200, which the router inflates by 100 for each edge without room for such a net). After 50 iterations it dropped the rule of ``clk_dsp_gated_group_270``, one of the feedback gate's group buffers, whose net runs about 200 um from the gate's cluster to delay stages near ``u_buf_b0``. The ECO's guard then stopped the pass, as it is meant to, before a trunk net could be routed again by the signal router.
+
+Commit 5155a0a gives that incremental route ``-allow_congestion``. The route then ends with the 4 edges over capacity (2 on met1, 1 on met2, 1 on met4) and takes up no trunk net. On the same database the detailed router's first iterations left 4,867, 1,056, 807, 53, 6 and 4 violations (signoff-8's first pass: 4,562, 1,064, 884, 85, 16, 16 and 0). That alone was not enough. The pass went on to the antenna rounds, where the global router's antenna repair wrote guides marked congested, since the router still held the incremental route's usage with the 4 edges over capacity, and the detailed router refused them::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+Commit 4db2aae adds an incremental route with nothing changed after the detailed route, which reads the usage again from the routed wires (0 edges over capacity). On signoff-9's routed database the pass then routed with 0 violations after the patch and after each of three antenna rounds (9, 2 and 2 nets over the rule; 2 left after the last round, for the second pass), and kept all 754 trunk nets. The rest of that pass (extraction and comparison) and the second pass were not run on it.
+
+The release run signoff-10 was started from an empty build folder on 5155a0a, before the DRT-0352 stop was seen, so it carries the first change only.
+
+Up to the ECO the run's figures are those of the checkout within a few ps, but not byte for byte. The tree stage's mirroring gave two delay stages of one upright chain (``clk_dsp_delay_531`` and ``clk_dsp_delay_532``) opposite flips in the clone, and every later stage differs slightly from there on (global route wire length +1.3 um; 1,483 diodes in the antenna stage against 1,481). The cause of that difference was not found, and signoff-10's clone gave a tree database different from both (its route stage differs again in the patch counts). The clock report on the clone's ``route.odb`` also passes at both corners: insertion 3.856 ns and skew 0.478 ns at ss, 1.438 ns and 0.171 ns at ff, worst clock slew 0.430 ns, 0 trunk runs.
+
+Release run signoff-10 (ended before sign-off)
+==============================================
+
+Run signoff-10 is ``make signoff RECORD=1`` of commit 5155a0a in a clean clone beside the checkout, with an empty build folder and the locked limits beside it, started at 16:45. Its tree database again differed from the checkout's and from signoff-9's in a few cell flips, and its route stage differs from theirs in the counts of held patches (373 against 374 and 375). The clock report on its ``route.odb`` passes at both corners::
+
+    clk_dsp slow: 4989 sinks, insertion 3.849 ns at u_buf_b1/u_macro/clk1, earliest 3.377 ns at u_cov/address1[5]$_SDFF_PN0_/CLK, skew 0.472 ns
+    clock report: pass at the slow corner
+    clk_dsp fast: 4989 sinks, insertion 1.436 ns at u_buf_b1/address1[5]$_DFF_P_/CLK, earliest 1.268 ns at u_llr/u_macro/clk1, skew 0.168 ns
+    clock report: pass at the fast corner
+
+Its first ECO pass took up no trunk net and ran through its antenna rounds with 0 router violations (3, 1 and 1 nets over the rule; 1 left), so its patch left no edge over capacity and neither change of this section was put to the test in it. Extraction of that pass gave +0.017 ns of setup and +0.054 ns of hold, worst over the corners. The second pass was still running when the session's work was landed, which ends the run, so signoff-10 has no final database, own checks or sign-off verdict. The next release run is to be made on 4db2aae, which carries both ECO changes.
+
+Open after these runs
+=====================
+
+- a release run of the tree of 086aba4 through sign-off, then ``signoff run --release``; the clock report has passed on the routed databases of the checkout, signoff-9 and signoff-10, and has not yet been run on a final database of this tree
+- the tree stage does not repeat exactly between clones (two delay stages flipped differently), so a clone's later stages differ from the checkout's by a few cells; the cause was not found
+- ``make trunk-trial`` leaves 1 run below met3 (5.7 um of met1 on ``clk_dsp_delay_679`` along a row of seven diodes); the route stage has none on any of the three routes
+- the ECO fix of 4db2aae has been run on signoff-9's database through the first pass's routing and antenna rounds only

@@ -439,3 +439,27 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 router violations; clock report passes at ss and ff: 0 trunk runs below met3, worst clock slew 0.430 ns, insertion 3.847 ns, skew 0.469 ns at ss
      - Power recovery: gated SRAM port clocks
+   * - signoff-9
+     - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of 086aba4 with the locked limits beside it
+     - stopped in the first ECO pass (the incremental global route dropped the double-width rule of a trunk net)
+     - 1
+     - 57,909
+     - –
+     - -0.245 (routed, before the ECO)
+     - –
+     - +0.034 (routed, before the ECO)
+     - 0
+     - 0 router violations; clock report on ``route.odb`` passes: 0 trunk runs, worst clock slew 0.430 ns, insertion 3.856 ns, skew 0.478 ns at ss
+     - Power recovery: gated SRAM port clocks
+   * - signoff-10
+     - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of 5155a0a with the locked limits beside it
+     - ECO second pass; ended by the session's landing, no sign-off verdict
+     - 1
+     - 57,909
+     - –
+     - +0.017 (first ECO pass)
+     - –
+     - +0.054 (first ECO pass)
+     - 0
+     - 0 router violations; clock report on ``route.odb`` passes: 0 trunk runs, insertion 3.849 ns, skew 0.472 ns at ss
+     - Power recovery: gated SRAM port clocks

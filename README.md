@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Signed-off design: release 1.3 (tag v1.3).** Main also holds the release 1.4 change, which gates the SRAM port clocks for power and is not signed off (see Release 1.4 below).
+**Signed-off design: release 1.3 (tag v1.3).** Main also holds the release 1.4 change, which gates the SRAM port clocks for power and is not signed off: its clock tree now passes the clock report on every routed database made of it, and no release run of it has reached sign-off yet (see Release 1.4 below).
 
 **Signed off (release 1.3).** Run signoff-7 is `make signoff RECORD=1` in a clean clone of commit 39e58b3 with an empty build folder and the locked limits beside it, run once through without a stop in 3 hours 11 minutes (record "Seventh sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. `signoff run --release` on the same build then gave SIGNOFF PASS with 30 checks passed, record included. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. Every project check passes, the clock report included: no clock trunk runs below met3, where signoff-6 had 26 such runs. The plan's insertion and skew targets (3.5 ns and 0.25 ns) are still missed after three attempts. The figures stay within the requirements' limits, and both targets stand in the pending list.
 
@@ -62,7 +62,13 @@ Each SRAM port's clock now passes through its own clock gate, enabled by the por
 | trunk runs below met3 | 0 | 4 |
 | die area | 4,945,393 um2 | 4,959,477 um2 (goal 4,950,000) |
 
-The power targets are met, and so are setup and hold in both modes at every corner, IR, DRC and LVS. The sign-off command failed on the die area goal, and the clock report failed on four trunk runs below met3 and two clock slews over 0.5 ns. The scan procedure check and the views read also failed, on chain lengths and pin positions that commits 1dadcca and 36346fe have since corrected (the floorplan now keeps the outline of RTL freeze). The next release run is still to be made.
+The power targets are met, and so are setup and hold in both modes at every corner, IR, DRC and LVS. The sign-off command failed on the die area goal, and the clock report failed on four trunk runs below met3 and two clock slews over 0.5 ns. The scan procedure check and the views read also failed, on chain lengths and pin positions that commits 1dadcca and 36346fe have since corrected (the floorplan now keeps the outline of RTL freeze).
+
+The tree of commit 086aba4 removes the causes of the clock report's failures. The feedback and solver gates drive their group buffers through one clkbuf_16 beside them (the gate's own output gave 0.514 ns into eleven loads). At the four ports whose gate and launch registers span more than 800 um, the far registers hang on relays beside the port's group buffer, since the group net of `u_buf_b0`'s port 1 ran around the macro (0.567 ns). Taps are balanced towards the latest tap, and delay chains keep clear of macro margins. On the checkout's routed database the clock report passes at ss and ff: 0 trunk runs below met3, worst clock slew 0.430 ns, insertion 3.847 ns and skew 0.469 ns at ss (1.434 ns and 0.167 ns at ff). SRAM-input hold at the tree stage is +0.430, +0.242 and +0.166 ns at ss, tt and ff.
+
+Release run signoff-9 of 086aba4 stopped in the first ECO pass: the incremental global route of the patch dropped the double-width rule of one trunk net, and the pass stops on that by design. Its routed database also passes the clock report (3.856 ns, 0.478 ns). Commit 5155a0a lets that route leave its last 4 edges over capacity to the detailed router; the record says what that changed and what it has not yet been shown to do.
+
+Release run signoff-10 of 5155a0a, started at 16:45 from an empty build folder, passed the ECO's first pass (no congestion was left at its patch, setup +0.017 ns and hold +0.054 ns at extraction) and its clock report on `route.odb` passes as well (3.849 ns, 0.472 ns). It was still in the ECO's second pass when this session's work was landed, which ends it, so it has no sign-off verdict. Commit 4db2aae adds the second ECO fix that signoff-9's database needed (the global router reads its usage again after the detailed route, else its antenna repair writes congested guides, DRT-0352). The next release run is to be made on 4db2aae, followed by `signoff run --release`.
 
 ## What is closed and what is open
 
@@ -73,11 +79,11 @@ The trunk nets are routed first and alone in the route stage, with met1 and met2
 Open, each with its figure and cause in `signoff/pending` or the records "Seventh sign-off run" and "Trunk layers, ninth attempt (antenna rounds)":
 
 - the plan's insertion (3.5 ns) and skew (0.25 ns) targets, after three attempts: 3.794 ns and 0.521 ns at ss in signoff-7, within the limits
-- six surviving mutants, five of them equivalent at the ports and one that needs 128 bursts, each with its reason in `runs/function.rst`
+- five surviving mutants in signoff-8 (4, 19, 28, 101 and 106), four of them equivalent at the ports and one that needs 128 bursts; release 1.3's record gives each one's reason (`runs/function.rst`, which also lists mutant 26, not among signoff-8's survivors)
 - the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
 - setup at ss had +0.027 ns of margin in signoff-7: the ECO's second pass sized up one load of a weak shared driver and lost 10 ps; the flow now keeps the better ECO pass, and in signoff-8 the second pass was the better (+0.048 ns)
-- release 1.4: two clock slews over 0.5 ns (the port 1 group net of `u_buf_b0` and the feedback gate's group buffers) and the trunk runs below met3, 4 in signoff-8 and 1 in the checkout's route of 36346fe on the held outline, whose skew at ss is 0.574 ns; no release run was made on that flow (`signoff/pending`, row `clock_report`)
-- with the trunk nets alone on the clock tree database (`make trunk-trial`), 2 runs below met3 remain beside the solver's clock gate, where the trial puts diodes that the route stage does not; the route stage has none
+- release 1.4: no release run has reached the final database with the tree of 086aba4; see Release 1.4 above and the pending row `clock_report`
+- with the trunk nets alone on the clock tree database (`make trunk-trial`), 1 run below met3 remains (5.7 um of met1 on `clk_dsp_delay_679`, along a row of seven diodes that the trial puts at that chain's first stage); the route stage has none
 
 The antenna stage repeated exactly for the flows of signoff-5 and signoff-6: two runs on one routed database gave the same database byte for byte. That test was not run on signoff-7's flow. The clone's trunk rounds, signal pass, antenna stage and first ECO pass printed the same report lines as the checkout's run of the same commit, time lines aside.
 
