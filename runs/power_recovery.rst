@@ -262,7 +262,14 @@ Run signoff-10 is ``make signoff RECORD=1`` of commit 5155a0a in a clean clone b
     clk_dsp fast: 4989 sinks, insertion 1.436 ns at u_buf_b1/address1[5]$_DFF_P_/CLK, earliest 1.268 ns at u_llr/u_macro/clk1, skew 0.168 ns
     clock report: pass at the fast corner
 
-Its first ECO pass took up no trunk net and ran through its antenna rounds with 0 router violations (3, 1 and 1 nets over the rule; 1 left), so its patch left no edge over capacity and neither change of this section was put to the test in it. Extraction of that pass gave +0.017 ns of setup and +0.054 ns of hold, worst over the corners. The second pass was still running when the session's work was landed, which ends the run, so signoff-10 has no final database, own checks or sign-off verdict. The next release run is to be made on 4db2aae, which carries both ECO changes.
+Its first ECO pass took up no trunk net and ran through its antenna rounds with 0 router violations (3, 1 and 1 nets over the rule; 1 left), so its patch left no edge over capacity and neither change of this section was put to the test in it. Extraction of that pass gave +0.017 ns of setup and +0.054 ns of hold, worst over the corners. The ECO choice kept the second pass::
+
+    eco choice: eco_patched  not clean, func setup at slow 0.017 ns (func 22 electrical violators, shift 22 electrical violators)
+    eco choice: eco2_patched not clean, func setup at slow 0.123 ns (func 1 electrical violators, shift 1 electrical violators)
+    eco choice: eco2_patched kept
+    eco comparison: no figure worse than the routed database
+
+The one violator left is the load on ``u_buf_a1/u_macro/dout0[14]``, at its 0.03 pF limit with a slack of -0.00 pF. The run was in its timing reports, views, own checks and sign-off when the session's work was landed, which ends it, so signoff-10 has no own check results and no sign-off verdict. The next release run is to be made on 4db2aae, which carries both ECO changes.
 
 Open after these runs
 =====================
@@ -271,3 +278,4 @@ Open after these runs
 - the tree stage does not repeat exactly between clones (two delay stages flipped differently), so a clone's later stages differ from the checkout's by a few cells; the cause was not found
 - ``make trunk-trial`` leaves 1 run below met3 (5.7 um of met1 on ``clk_dsp_delay_679`` along a row of seven diodes); the route stage has none on any of the three routes
 - the ECO fix of 4db2aae has been run on signoff-9's database through the first pass's routing and antenna rounds only
+- the SRAM output pin ``u_buf_a1/u_macro/dout0[14]`` at its 0.03 pF capacitance limit after signoff-10's second ECO pass, not yet judged by sign-off's electrical check

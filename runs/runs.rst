@@ -453,13 +453,13 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - Power recovery: gated SRAM port clocks
    * - signoff-10
      - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of 5155a0a with the locked limits beside it
-     - ECO second pass; ended by the session's landing, no sign-off verdict
+     - both ECO passes (second kept); ended by the session's landing in the hand-off and check stages, no sign-off verdict
      - 1
      - 57,909
      - –
-     - +0.017 (first ECO pass)
+     - +0.123 (second ECO pass, ss)
      - –
-     - +0.054 (first ECO pass)
+     - +0.054 (second ECO pass)
      - 0
      - 0 router violations; clock report on ``route.odb`` passes: 0 trunk runs, insertion 3.849 ns, skew 0.472 ns at ss
      - Power recovery: gated SRAM port clocks
