@@ -269,13 +269,22 @@ Its first ECO pass took up no trunk net and ran through its antenna rounds with 
     eco choice: eco2_patched kept
     eco comparison: no figure worse than the routed database
 
-The one violator left is the load on ``u_buf_a1/u_macro/dout0[14]``, at its 0.03 pF limit with a slack of -0.00 pF. The run was in its timing reports, views, own checks and sign-off when the session's work was landed, which ends it, so signoff-10 has no own check results and no sign-off verdict. The next release run is to be made on 4db2aae, which carries both ECO changes.
+The one violator left is the load on ``u_buf_a1/u_macro/dout0[14]``, at its 0.03 pF limit with a slack of -0.00 pF. Every own check passed on the final database (``own check clock-report: pass`` through ``own check views-read: pass``). The clock report::
+
+    clk_dsp slow: slew 0.378 ns on the port net, 0.262 ns on the root's output, worst 0.427 ns at clk_dsp_second_17/A
+    clk_dsp slow: 4989 sinks, insertion 3.858 ns at u_buf_b1/u_macro/clk1, earliest 3.374 ns at u_cov/address1[5]$_SDFF_PN0_/CLK, skew 0.484 ns
+    clock report: pass at the slow corner
+    clk_dsp fast: 4989 sinks, insertion 1.440 ns at u_buf_b1/address1[5]$_DFF_P_/CLK, earliest 1.265 ns at u_llr/u_macro/clk1, skew 0.175 ns
+    clock report: pass at the fast corner
+    trunk spacing: pass
+
+The sign-off command had passed lock, design, size and structure and was still running when the session's work was landed, which ends the run, so signoff-10 has no sign-off verdict and ``signoff run --release`` was not run on it. The next release run is to be made on 4db2aae, which carries both ECO changes.
 
 Open after these runs
 =====================
 
-- a release run of the tree of 086aba4 through sign-off, then ``signoff run --release``; the clock report has passed on the routed databases of the checkout, signoff-9 and signoff-10, and has not yet been run on a final database of this tree
+- a release run of the tree of 086aba4 through sign-off, then ``signoff run --release``; the clock report has passed on the routed databases of the checkout, signoff-9 and signoff-10 and on signoff-10's final database, but no run has reached a sign-off verdict
 - the tree stage does not repeat exactly between clones (two delay stages flipped differently), so a clone's later stages differ from the checkout's by a few cells; the cause was not found
 - ``make trunk-trial`` leaves 1 run below met3 (5.7 um of met1 on ``clk_dsp_delay_679`` along a row of seven diodes); the route stage has none on any of the three routes
 - the ECO fix of 4db2aae has been run on signoff-9's database through the first pass's routing and antenna rounds only
-- the SRAM output pin ``u_buf_a1/u_macro/dout0[14]`` at its 0.03 pF capacitance limit after signoff-10's second ECO pass, not yet judged by sign-off's electrical check
+- the SRAM output pin ``u_buf_a1/u_macro/dout0[14]`` at its 0.03 pF capacitance limit after signoff-10's second ECO pass, not judged by sign-off's electrical check before the run ended

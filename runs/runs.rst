@@ -453,7 +453,7 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - Power recovery: gated SRAM port clocks
    * - signoff-10
      - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of 5155a0a with the locked limits beside it
-     - both ECO passes (second kept); ended by the session's landing in the hand-off and check stages, no sign-off verdict
+     - every own check passed on ``final.odb``; ended by the session's landing during the sign-off command, no verdict
      - 1
      - 57,909
      - –
@@ -461,5 +461,5 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - –
      - +0.054 (second ECO pass)
      - 0
-     - 0 router violations; clock report on ``route.odb`` passes: 0 trunk runs, insertion 3.849 ns, skew 0.472 ns at ss
+     - 0 router violations; clock report on ``final.odb`` passes: 0 trunk runs, worst clock slew 0.427 ns, insertion 3.858 ns, skew 0.484 ns at ss
      - Power recovery: gated SRAM port clocks

@@ -68,7 +68,7 @@ The tree of commit 086aba4 removes the causes of the clock report's failures. Th
 
 Release run signoff-9 of 086aba4 stopped in the first ECO pass: the incremental global route of the patch dropped the double-width rule of one trunk net, and the pass stops on that by design. Its routed database also passes the clock report (3.856 ns, 0.478 ns). Commit 5155a0a lets that route leave its last 4 edges over capacity to the detailed router; the record says what that changed and what it has not yet been shown to do.
 
-Release run signoff-10 of 5155a0a, started at 16:45 from an empty build folder, passed the ECO's first pass (no congestion was left at its patch, setup +0.017 ns and hold +0.054 ns at extraction) and its clock report on `route.odb` passes as well (3.849 ns, 0.472 ns). The ECO choice kept the second pass (setup +0.123 ns at ss; one electrical violator in the flow's own report, the capacitance at `u_buf_a1/u_macro/dout0[14]` at its 0.03 pF limit with slack -0.00), and the run was in its hand-off and check stages when this session's work was landed, which ends it, so it has no sign-off verdict. Commit 4db2aae adds the second ECO fix that signoff-9's database needed (the global router reads its usage again after the detailed route, else its antenna repair writes congested guides, DRT-0352). The next release run is to be made on 4db2aae, followed by `signoff run --release`.
+Release run signoff-10 of 5155a0a, started at 16:45 from an empty build folder, passed the ECO's first pass (no congestion was left at its patch, setup +0.017 ns and hold +0.054 ns at extraction) and its clock report on `route.odb` passes as well (3.849 ns, 0.472 ns). The ECO choice kept the second pass (setup +0.123 ns at ss; one electrical violator in the flow's own report, the capacitance at `u_buf_a1/u_macro/dout0[14]` at its 0.03 pF limit with slack -0.00), and every own check passed on its final database: the clock report at ss and ff (0 trunk runs below met3, worst clock slew 0.427 ns, insertion 3.858 ns and skew 0.484 ns at ss, 1.440 ns and 0.175 ns at ff) with the trunk spacing check, the floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation, the scan procedure check and the views read. The sign-off command was still running when this session's work was landed, which ends it, so signoff-10 has no sign-off verdict, and `signoff run --release` was not run. Commit 4db2aae adds the second ECO fix that signoff-9's database needed (the global router reads its usage again after the detailed route, else its antenna repair writes congested guides, DRT-0352). The next release run is to be made on 4db2aae, followed by `signoff run --release`.
 
 ## What is closed and what is open
 
