@@ -278,7 +278,7 @@ The one violator left is the load on ``u_buf_a1/u_macro/dout0[14]``, at its 0.03
     clock report: pass at the fast corner
     trunk spacing: pass
 
-The sign-off command had passed lock, design, size and structure and was still running when the session's work was landed, which ends the run, so signoff-10 has no sign-off verdict and ``signoff run --release`` was not run on it. The next release run is to be made on 4db2aae, which carries both ECO changes.
+``runs/riverain_dfe_signoff-10.png`` is the layout of that final database (``flow/image.py`` on its DEF, run by hand with the arguments of ``make final-image``). The sign-off command had passed lock, design, size, structure, bench and crossings and was still running when the session's work was landed, which ends the run, so signoff-10 has no sign-off verdict and ``signoff run --release`` was not run on it. The next release run is to be made on 4db2aae, which carries both ECO changes.
 
 Open after these runs
 =====================
