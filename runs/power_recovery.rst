@@ -278,13 +278,25 @@ The one violator left is the load on ``u_buf_a1/u_macro/dout0[14]``, at its 0.03
     clock report: pass at the fast corner
     trunk spacing: pass
 
-``runs/riverain_dfe_signoff-10.png`` is the layout of that final database (``flow/image.py`` on its DEF, run by hand with the arguments of ``make final-image``). The sign-off command had passed lock, design, size, structure, bench and crossings and was still running when the session's work was landed, which ends the run, so signoff-10 has no sign-off verdict and ``signoff run --release`` was not run on it. The next release run is to be made on 4db2aae, which carries both ECO changes.
+``runs/riverain_dfe_signoff-10.png`` is the layout of that final database (``flow/image.py`` on its DEF, run by hand with the arguments of ``make final-image``). The sign-off command had printed 23 checks when the session's work was landed, which ends the run before its last checks and its verdict. Two of them failed, so the run cannot give SIGNOFF PASS::
+
+    FAIL  electrical   15 of 19 items passed, 305 s
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_buf_a1/u_macro/dout0[14] 28.82 fF (at most 27.56)
+    FAIL  clocks       11 of 13 items passed, 458 s
+            fail slew/func/tt_025C_1v80: 257.18 ps (at most 150), u_buf_a0/address0[1]$_DFF_P_/CLK; 22 of 5129 pins over
+            fail slew/shift/tt_025C_1v80: 257.18 ps (at most 150), u_buf_a0/address0[1]$_DFF_P_/CLK; 22 of 5129 pins over
+
+Lock, design, size, structure, bench, crossings, coverage, grid, placement, antenna, parasitics, slack, corners, power, gatesim, macros, equivalence, constrained, exceptions, SDC, routing and IR passed. ``signoff run --release`` was not run.
+
+- The clock pin slew failure comes from the relays of 086aba4. A relay drives its registers directly over the long run from the port's group buffer, and the clock pin limit at tt (150 ps) is the reason taps reach at most 150 um. The worst pin is on the relay of ``u_buf_a0``'s port 0, which drives 11 registers about 600 um away. The clock report's own net slew limit (0.5 ns at ss) did not catch it. The relays must drive taps that stand among their registers. Tree 7 did that and its relayed taps came 0.10 to 0.15 ns late; the balancing towards the latest tap of tree 9 would now take them into account.
+- The capacitance failure is one SRAM output that the ECO's second pass left 1.3 fF over the macro's limit. The flow's own electrical report had flagged it, and the ECO choice keeps a pass that is not clean when no clean pass exists. The next release run is to be made on 4db2aae, which carries both ECO changes.
 
 Open after these runs
 =====================
 
-- a release run of the tree of 086aba4 through sign-off, then ``signoff run --release``; the clock report has passed on the routed databases of the checkout, signoff-9 and signoff-10 and on signoff-10's final database, but no run has reached a sign-off verdict
+- the relays' clock pin slew (257 ps at tt against 150 ps on 22 pins in signoff-10): the relays must drive taps among their registers, and the tree must be judged again at the tree stage and route
+- the SRAM output ``u_buf_a1/u_macro/dout0[14]`` 1.3 fF over its capacitance limit after the ECO's second pass
+- then a release run through sign-off and ``signoff run --release``
 - the tree stage does not repeat exactly between clones (two delay stages flipped differently), so a clone's later stages differ from the checkout's by a few cells; the cause was not found
 - ``make trunk-trial`` leaves 1 run below met3 (5.7 um of met1 on ``clk_dsp_delay_679`` along a row of seven diodes); the route stage has none on any of the three routes
 - the ECO fix of 4db2aae has been run on signoff-9's database through the first pass's routing and antenna rounds only
-- the SRAM output pin ``u_buf_a1/u_macro/dout0[14]`` at its 0.03 pF capacitance limit after signoff-10's second ECO pass, not judged by sign-off's electrical check before the run ended

@@ -453,7 +453,7 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - Power recovery: gated SRAM port clocks
    * - signoff-10
      - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of 5155a0a with the locked limits beside it
-     - every own check passed on ``final.odb``; ended by the session's landing during the sign-off command, no verdict
+     - every own check passed on ``final.odb``; the sign-off command failed clocks (pin slew at tt) and electrical (one SRAM output) before the run was ended, no verdict
      - 1
      - 57,909
      - –

@@ -68,7 +68,7 @@ The tree of commit 086aba4 removes the causes of the clock report's failures. Th
 
 Release run signoff-9 of 086aba4 stopped in the first ECO pass: the incremental global route of the patch dropped the double-width rule of one trunk net, and the pass stops on that by design. Its routed database also passes the clock report (3.856 ns, 0.478 ns). Commit 5155a0a lets that route leave its last 4 edges over capacity to the detailed router; the record says what that changed and what it has not yet been shown to do.
 
-Release run signoff-10 of 5155a0a, started at 16:45 from an empty build folder, passed the ECO's first pass (no congestion was left at its patch, setup +0.017 ns and hold +0.054 ns at extraction) and its clock report on `route.odb` passes as well (3.849 ns, 0.472 ns). The ECO choice kept the second pass (setup +0.123 ns at ss; one electrical violator in the flow's own report, the capacitance at `u_buf_a1/u_macro/dout0[14]` at its 0.03 pF limit with slack -0.00), and every own check passed on its final database: the clock report at ss and ff (0 trunk runs below met3, worst clock slew 0.427 ns, insertion 3.858 ns and skew 0.484 ns at ss, 1.440 ns and 0.175 ns at ff) with the trunk spacing check, the floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation, the scan procedure check and the views read. The sign-off command was still running when this session's work was landed, which ends it, so signoff-10 has no sign-off verdict, and `signoff run --release` was not run. Commit 4db2aae adds the second ECO fix that signoff-9's database needed (the global router reads its usage again after the detailed route, else its antenna repair writes congested guides, DRT-0352). The next release run is to be made on 4db2aae, followed by `signoff run --release`.
+Release run signoff-10 of 5155a0a, started at 16:45 from an empty build folder, passed the ECO's first pass (no congestion was left at its patch, setup +0.017 ns and hold +0.054 ns at extraction) and its clock report on `route.odb` passes as well (3.849 ns, 0.472 ns). The ECO choice kept the second pass (setup +0.123 ns at ss; one electrical violator in the flow's own report, the capacitance at `u_buf_a1/u_macro/dout0[14]` at its 0.03 pF limit with slack -0.00), and every own check passed on its final database: the clock report at ss and ff (0 trunk runs below met3, worst clock slew 0.427 ns, insertion 3.858 ns and skew 0.484 ns at ss, 1.440 ns and 0.175 ns at ff) with the trunk spacing check, the floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation, the scan procedure check and the views read. The sign-off command had already failed two checks when this session's work was landed, which ends the run before its verdict. One is the clock pin slew at tt: 257 ps against 150 ps on 22 registers that the relays drive directly over their long runs. The other is the electrical check: `u_buf_a1/u_macro/dout0[14]` is 1.3 fF over its capacitance limit after the ECO. 21 other checks passed. `signoff run --release` was not run. Next, the relays must drive taps among their registers. Commit 4db2aae adds the second ECO fix that signoff-9's database needed (the global router reads its usage again after the detailed route, else its antenna repair writes congested guides, DRT-0352). The next release run is to be made on 4db2aae, followed by `signoff run --release`.
 
 ## What is closed and what is open
 
@@ -82,7 +82,7 @@ Open, each with its figure and cause in `signoff/pending` or the records "Sevent
 - five surviving mutants in signoff-8 (4, 19, 28, 101 and 106), four of them equivalent at the ports and one that needs 128 bursts; release 1.3's record gives each one's reason (`runs/function.rst`, which also lists mutant 26, not among signoff-8's survivors)
 - the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
 - setup at ss had +0.027 ns of margin in signoff-7: the ECO's second pass sized up one load of a weak shared driver and lost 10 ps; the flow now keeps the better ECO pass, and in signoff-8 the second pass was the better (+0.048 ns)
-- release 1.4: no release run has reached the final database with the tree of 086aba4; see Release 1.4 above and the pending row `clock_report`
+- release 1.4: in signoff-10 the relays of 086aba4 put 22 register clock pins over the 150 ps limit at tt, and one SRAM output is 1.3 fF over its capacitance limit after the ECO; see Release 1.4 above and the pending row `clock_report`
 - with the trunk nets alone on the clock tree database (`make trunk-trial`), 1 run below met3 remains (5.7 um of met1 on `clk_dsp_delay_679`, along a row of seven diodes that the trial puts at that chain's first stage); the route stage has none
 
 The antenna stage repeated exactly for the flows of signoff-5 and signoff-6: two runs on one routed database gave the same database byte for byte. That test was not run on signoff-7's flow. The clone's trunk rounds, signal pass, antenna stage and first ECO pass printed the same report lines as the checkout's run of the same commit, time lines aside.
