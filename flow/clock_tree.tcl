@@ -487,12 +487,16 @@ proc clock_tree::below {net} {
 # carried 0.33 pF of routed wire and gave 0.567 ns at ss. Where the gate
 # and its launch registers span more than span_limit um (half perimeter),
 # the registers more than near_reach um further from the gate than the
-# nearest one hang on relays, clkbuf_16 taps that stand beside the group
-# buffer and drive them directly over the long run. They keep the tap's
-# depth, and the group net keeps only the gate and the near taps. Relays
-# that drove taps put those registers a stage late, 0.10 to 0.15 ns past
-# every other sink at the tree stage.
-proc clock_tree::port_head {clock gate registers limit reach span_limit near_reach} {
+# nearest one get taps of their own among them, and relays, clkbuf_16
+# buffers beside the group buffer, drive those taps over the long run.
+# A relay is driven from the group buffer's own input net, so the far
+# registers keep a tap's depth and share the tree with the gate down to
+# that net. Relays that drove the registers directly gave 257 ps at their
+# clock pins at tt (release run signoff-10), over the 150 ps that taps
+# are sized for. Relays under the group buffer that drove taps put those
+# registers a stage late, 0.10 to 0.15 ns past every other sink at the
+# tree stage.
+proc clock_tree::port_head {clock gate registers limit reach span_limit near_reach relay_size relay_reach} {
     variable taps
     variable trunk_buffer
     variable count
@@ -528,32 +532,37 @@ proc clock_tree::port_head {clock gate registers limit reach span_limit near_rea
     }
     set items [list $gate_item]
     foreach group [bisect $near $limit $reach] {
-        set name ${clock}_tap_[incr count]
-        lassign [centroid $group] tap_x tap_y
-        set tap [add_cell $trunk_buffer $name $tap_x $tap_y]
-        connect_loads $tap $name $group
-        lappend taps($clock) $tap
-        lappend items [list [input_pin $tap] {*}[location [input_pin $tap]]]
+        lappend items [port_tap $clock $group]
     }
     lappend taps($clock) $gate
     set name ${clock}_port_group_[incr count]
     lassign [centroid $items] x y
     set group [add_cell $trunk_buffer $name $x $y]
+    connect_loads $group $name $items
     set cells [list $group]
     if {[llength $far]} {
-        foreach cluster [bisect $far $limit $near_reach] {
+        set far_taps [lmap cluster [bisect $far $limit $reach] {port_tap $clock $cluster}]
+        foreach relay_taps [bisect $far_taps $relay_size $relay_reach] {
             set relay_name ${clock}_port_relay_[incr count]
             set relay [add_cell $trunk_buffer $relay_name $x $y]
-            connect_loads $relay $relay_name $cluster
-            lappend taps($clock) $relay
-            lappend items [list [input_pin $relay]]
+            connect_loads $relay $relay_name $relay_taps
             lappend cells $relay
         }
     }
-    connect_loads $group $name $items
-    lassign [$group getLocation] x y
     gather $cells $x $y
-    return [list [input_pin $group] {*}[location [input_pin $group]]]
+    return [lmap cell $cells {list [input_pin $cell] {*}[location [input_pin $cell]]}]
+}
+
+proc clock_tree::port_tap {clock group} {
+    variable taps
+    variable trunk_buffer
+    variable count
+    set name ${clock}_tap_[incr count]
+    lassign [centroid $group] x y
+    set tap [add_cell $trunk_buffer $name $x $y]
+    connect_loads $tap $name $group
+    lappend taps($clock) $tap
+    return [list [input_pin $tap] {*}[location [input_pin $tap]]]
 }
 
 proc clock_tree::pin_point {iterm} {

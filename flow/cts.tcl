@@ -26,7 +26,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # macro clock pin in place of a tap, under a group buffer that also drives
 # those registers' taps. Where the gate and the registers span more than
 # 800 um, registers more than 450 um further from the gate than the
-# nearest one hang on relays beside the group buffer
+# nearest one get taps of their own, driven by relays beside the group
+# buffer, at most eight taps within 500 um to a relay
 # (clock_tree::port_head).
 # Of the 14 port groups of the held outline's tree, the four so split
 # (u_buf_b0 ports 0 and 1, u_buf_a0 ports 0 and 1) had the four highest
@@ -34,12 +35,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # 420 to 690 um.
 set port_heads {}
 set launch_count 0
-foreach gate [clock_tree::port_gates clk_dsp] {
+set port_gates [clock_tree::port_gates clk_dsp]
+foreach gate $port_gates {
     set registers [clock_tree::launch_registers clk_dsp $gate]
     incr launch_count [llength $registers]
-    lappend port_heads [clock_tree::port_head clk_dsp $gate $registers 24 150.0 800.0 450.0]
+    lappend port_heads {*}[clock_tree::port_head clk_dsp $gate $registers 24 150.0 800.0 450.0 8 500.0]
 }
-puts "cts: [llength $port_heads] SRAM port gates with $launch_count launch registers"
+puts "cts: [llength $port_gates] SRAM port gates with $launch_count launch registers,\
+    [expr {[llength $port_heads] - [llength $port_gates]}] relays"
 
 # TAPS
 # Each tap is a clkbuf_16 that drives at most 24 registers within 150 um,
@@ -143,12 +146,15 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 puts [format "time: repair done at %d s" [expr {[clock seconds] - $start}]]
 
 # DETAILED PLACEMENT
+# The tree is fixed before mirroring. Delay stages whose two orientations
+# cost the same came out flipped differently from one run to the next,
+# and so did every later stage.
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 foreach clock {clk_dsp hclk} {
     puts "cts: [clock_tree::fix_cells $clock] $clock tree cells fixed in place"
 }
+optimize_mirroring
+check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
