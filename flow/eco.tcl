@@ -108,6 +108,44 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# SRAM OUTPUTS
+# An SRAM output can't be sized, and the buffer that repair_design puts on
+# its net stands along the wire, so a reroute can lengthen the part that
+# the macro still drives: u_buf_a1/u_macro/dout0[14] ended at 28.82 fF
+# against its 27.56 fF limit after the second pass of signoff-10, where
+# this flow's extraction gave 27.6 fF. An SRAM output over 80% of its
+# Liberty limit by the extraction drives a buf_4 beside its pin instead,
+# which takes every load.
+proc output_limit {master_name} {
+    global kit
+    set channel [open [grade3::lib_path $kit $master_name]]
+    set text [read $channel]
+    close $channel
+    if {![regexp {bus\(dout0\)\s*\{[^\}]*?max_capacitance\s*:\s*([\d.eE+-]+)} $text -> limit]} {
+        error "eco: no output capacitance limit in the Liberty of $master_name"
+    }
+    return $limit
+}
+set slow_scene [sta::find_scene slow]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set limit [output_limit [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set net [get_nets -of_objects $pin]
+        if {[$net capacitance $slow_scene max] <= 0.8 * $limit * 1e-12} continue
+        set loads [lmap load [get_pins -of_objects $net] {expr {[get_property $load direction] eq "input" ? $load : [continue]}}]
+        lassign [beside_pin $iterm [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]] x y
+        insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name sram_output_buffer \
+            -net_name sram_output_net -location [list [microns $x] [microns $y]]
+        incr sram_buffers
+    }
+}
+puts "eco: $sram_buffers SRAM outputs over 80% of their capacitance limit buffered at the pin"
+
 repair_design -slew_margin 10 -cap_margin 20
 
 # ANTENNA BUFFERS
