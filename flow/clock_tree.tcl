@@ -703,6 +703,70 @@ proc clock_tree::fix_cells {clock} {
     return $fixed
 }
 
+# Each buffer, inverter and gate of a clock's tree is mirrored in place
+# where that shortens its input and output nets, in the order of the walk
+# from the clock port, and kept as it is on a tie. A stage that stands right of the
+# cell it drives then has its output pin on the near side. With the
+# output on the far side, the router ran met1 across the stage's own
+# joined pin windows (7.0 um on clk_dsp_delay_648 in a route of the tree
+# stage without mirroring).
+proc clock_tree::net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc clock_tree::mirror_cells {clock} {
+    set flips {R0 MY MY R0 MX R180 R180 MX}
+    set nets [list [port_net $clock]]
+    set mirrored 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [loads [lindex $nets $index]] {
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst] && ![is_gate $inst]} continue
+            set output [[output_pin $inst] getNet]
+            set cell_nets [list [lindex $nets $index]]
+            if {$output ne "NULL"} {
+                lappend nets $output
+                lappend cell_nets $output
+            }
+            set before 0
+            foreach net $cell_nets {
+                incr before [net_span $net]
+            }
+            set orient [$inst getOrient]
+            lassign [$inst getLocation] x y
+            $inst setOrient [dict get $flips $orient]
+            $inst setLocation $x $y
+            set after 0
+            foreach net $cell_nets {
+                incr after [net_span $net]
+            }
+            if {$after < $before} {
+                incr mirrored
+            } else {
+                $inst setOrient $orient
+                $inst setLocation $x $y
+            }
+        }
+    }
+    return $mirrored
+}
+
 # REPORT
 
 # Insertion and spread of each clock over its sinks, and the same for each

@@ -146,11 +146,12 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 puts [format "time: repair done at %d s" [expr {[clock seconds] - $start}]]
 
 # DETAILED PLACEMENT
-# The tree is fixed before mirroring. Delay stages whose two orientations
-# cost the same came out flipped differently from one run to the next,
-# and so did every later stage.
+# The tree is mirrored by its own rule and fixed before optimize_mirroring,
+# which flipped delay stages of equal cost differently from one run to the
+# next, and every later stage with them.
 detailed_placement
 foreach clock {clk_dsp hclk} {
+    puts "cts: [clock_tree::mirror_cells $clock] $clock tree cells mirrored"
     puts "cts: [clock_tree::fix_cells $clock] $clock tree cells fixed in place"
 }
 optimize_mirroring
