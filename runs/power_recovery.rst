@@ -291,12 +291,102 @@ Lock, design, size, structure, bench, crossings, coverage, grid, placement, ante
 - The clock pin slew failure comes from the relays of 086aba4. A relay drives its registers directly over the long run from the port's group buffer, and the clock pin limit at tt (150 ps) is the reason taps reach at most 150 um. The worst pin is on the relay of ``u_buf_a0``'s port 0, which drives 11 registers about 600 um away. The clock report's own net slew limit (0.5 ns at ss) did not catch it. The relays must drive taps that stand among their registers. Tree 7 did that and its relayed taps came 0.10 to 0.15 ns late; the balancing towards the latest tap of tree 9 would now take them into account.
 - The capacitance failure is one SRAM output that the ECO's second pass left 1.3 fF over the macro's limit. The flow's own electrical report had flagged it, and the ECO choice keeps a pass that is not clean when no clean pass exists. The next release run is to be made on 4db2aae, which carries both ECO changes.
 
+Third tree: relays that drive taps
+==================================
+
+The relays of 086aba4 drove their registers directly, up to 24 within 450 um, and that is what the clock pin limit at tt (150 ps) rules out. A placement-estimate report of every register clock pin at tt on the tree database of 086aba4, run by hand, put the worst at 262 ps on ``u_buf_a0/address0[1]``, behind the relay of ``u_buf_a0``'s port 0 (257 ps in signoff-10's sign-off), and every register on a tap under 150 ps.
+
+Commit eecf63e gives the far registers taps of their own, at most 24 within 150 um like every other tap, and the relays drive those taps. A relay stands beside the port's group buffer and hangs on that buffer's input net, so the far registers keep a tap's depth without a stage under the group buffer (tree 7 had put them 0.10 to 0.15 ns late that way). Four ports are split as before. Their 29 far registers sit on 8 taps under 4 relays, and the relayed taps arrive at 3.283 to 3.358 ns against 3.451 ns for the latest tap. The far registers now share the tree with their gate down to the group buffer's input net, one stage less than before, and the design review row P3 says so.
+
+Two runs of the tree stage from one placed database in the checkout gave different databases: ``optimize_mirroring`` flipped six delay stages one way in one run and the other way in the next, with the same figures. That is the cause of the clone differences recorded for signoff-9 and signoff-10. With the tree cells fixed before the mirroring (eecf63e), two runs were byte-identical, but the trunk trial left four runs below met3 and the route stage of release run signoff-11 two (7.0 um of met1 on ``clk_dsp_delay_648``, 5.7 um on ``clk_dsp_gated_group_279``), where ``optimize_mirroring`` had flipped both cells. Commit b9a438b mirrors the tree cells by a rule of its own, in the order of the walk from the clock port, flipping a cell only where the half-perimeter of its input and output nets falls. It flips 134 clk_dsp cells, among them the five cells of those runs, and two runs again gave byte-identical databases.
+
+Trees from the placed database of the checkout at be117dc, figures at ss with the aging derate:
+
+=====  ===============================================  ===========  ===========  ==========================  ===============================================
+tree   change                                           tree stage   clock report  trunk trial                 result
+=====  ===============================================  ===========  ===========  ==========================  ===============================================
+11     relays drive taps, ``optimize_mirroring`` on     3.503 ns     3.519 ns     48, 15, 4, 1, 1, 0 nets;    rejected; two runs differ in six flips
+       the whole design                                 0.252        0.266        204 diodes; 0 runs
+12     as 11, tree fixed before the mirroring           3.502 ns     3.517 ns     46, 12, 3, 1, 1, 0 nets;    rejected; signoff-11's route stage left 2 runs
+       (eecf63e)                                        0.231        0.245        198 diodes; 4 runs
+13     as 12, tree cells mirrored by their own rule     3.503 ns     3.517 ns     47, 14, 4, 1, 1, 0 nets;    kept (b9a438b); release run signoff-12
+       (b9a438b)                                        0.251        0.264        210 diodes; 1 run
+=====  ===============================================  ===========  ===========  ==========================  ===============================================
+
+The clock report columns are insertion over skew on the tree database with placement wires. At ff tree 13 reads 1.442 ns and 0.171 ns. Every tree keeps 604 trunk nets (754 in tree 9), 202 tap stages (366) and SRAM-input hold of +0.430, +0.242 and +0.166 ns at ss, tt and ff in both modes (``make macro-hold``, worst at ``u_buf_b1/u_macro/din0[2]``, a port without relays). The hand-run tt estimate puts the worst register clock pin at 132 ps (``u_ctrl/feedback_start``), and only the 30 gate clock pins, which the sign-off's pin count leaves out, are higher (up to 202 ps at ``u_gate_solver``).
+
+Tree 13's one trial run is 5.4 um of met1 from the output pin of ``clk_dsp_gated_group_277`` across the pin window of its own input, where the router went down to li1. It is in the trial only so far.
+
+The ECO gains one step (be117dc). An SRAM output cannot be sized, and the buffer that ``repair_design`` puts on its net stands along the wire, so a later reroute can lengthen what the macro still drives. An SRAM output over 80% of its Liberty limit by the extraction now drives a buf_4 beside its pin, which takes every load. On the tree database the step finds 12 outputs (placement estimate, 23 to 25.6 fF against 27.56 fF), and their nets fall to about 3 fF.
+
+Release run signoff-11 (sign-off command passes, clock report fails)
+======================================================================
+
+Run signoff-11 is ``make signoff RECORD=1`` of be117dc (tree 12) in a clean clone with an empty build folder and the locked limits beside it, run once through without a stop. Its route stage left the two trunk runs named above. The ECO's first pass buffered 10 SRAM outputs at their pins and ended with setup +0.023 ns and hold +0.051 ns at extraction, with 28 electrical violators in the flow's own report. The second pass buffered 2 more and was clean::
+
+    eco choice: eco_patched  not clean, func setup at slow 0.023 ns (func 28 electrical violators, shift 28 electrical violators)
+    eco choice: eco2_patched clean, func setup at slow 0.113 ns
+    eco choice: eco2_patched kept
+
+The sign-off command gave SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable). Its clock check now passes the pin slew at tt, and its electrical check the SRAM outputs::
+
+    slew/func/tt_025C_1v80: 136.3 ps (at most 150), u_ctrl/feedback_start$_DFF_PN0_/CLK; 0 of 5129 pins over
+    capacitance/func/ss_100C_1v60: 0 pins over; worst u_buf_a0/u_macro/dout0[5] 21.88 fF (at most 27.56)
+
+Every own check passed except the clock report, which failed at both corners::
+
+    clk_dsp slow: 4989 sinks, insertion 3.891 ns at u_buf_b1/address1[5]$_DFF_P_/CLK, earliest 3.247 ns at u_buf_b0/write_data0[2]$_DFF_P_/CLK, skew 0.645 ns
+    FAIL clk_dsp: trunk net clk_dsp_delay_648_net runs 7.0 um on met1
+    FAIL clk_dsp: trunk net clk_dsp_gated_group_279_net runs 5.7 um on met1
+    FAIL clk_dsp: skew 0.645 ns over 0.60 ns at the slow corner
+    clk_dsp fast: 4989 sinks, insertion 1.463 ns at u_buf_b1/address1[5]$_DFF_P_/CLK, earliest 1.212 ns at u_buf_a0/u_macro/clk1, skew 0.251 ns
+
+The block is therefore not signed off, and ``signoff run --release`` was not run. The trunk runs are those of tree 12, which b9a438b removes. The skew is not, and the routed database of signoff-12 shows the same (below). The layout picture is ``runs/riverain_dfe_signoff-11.png``.
+
+=============================================  ==========================  ==========================
+figure                                         signoff-7 (release 1.3)     signoff-11 (be117dc)
+=============================================  ==========================  ==========================
+workload power (sign-off power check)          74.9 mW                     45.5 mW
+SRAM group / of it the fixed 7 x 4.0 mW        55.6 / 28.0 mW              28.9 / 28.0 mW
+SRAM Liberty part (clock pins and leakage)     27.6 mW                     0.9 mW
+clock network / sequential / combinational     9.9 / 7.2 / 2.2 mW          9.2 / 5.2 / 2.1 mW
+setup, func, ss / tt / ff                      +0.027 / +3.740 / +4.450    +0.112 / +3.781 / +4.520 ns
+hold, func, ss / tt / ff                       +0.218 / +0.086 / +0.054    +0.213 / +0.093 / +0.053 ns
+setup, shift, ss / tt / ff                     met                         +16.788 / +18.130 / +18.677 ns
+hold, shift, ss / tt / ff                      met                         +0.251 / +0.093 / +0.053 ns
+clk_dsp insertion / skew at ss (clock report)  3.794 / 0.521 ns            3.891 / 0.645 ns (limit 0.6)
+clk_dsp insertion / skew at ff                 – / 0.179 ns                1.463 / 0.251 ns
+worst clock net slew at ss                     0.469 ns                    0.413 ns
+clock pin slew at tt (sign-off)                121.8 ps                    136.3 ps
+trunk runs below met3                          0                           2
+static IR drop                                 0.24%                       0.13% (2.33 mV)
+synthesized cells                              57,813                      57,902
+placed cell area / die area                    478,541 / 4,945,393 um2     481,278 / 4,945,393 um2
+=============================================  ==========================  ==========================
+
+Shift-mode figures of signoff-7 are in its own record.
+
+Release run signoff-12 (stopped in the second ECO pass)
+=======================================================
+
+Run signoff-12 is ``make signoff RECORD=1`` of b9a438b (tree 13) in a clean clone, started at 22:16. Its trunk pass took 14, 6, 1 and 0 nets in four rounds, and the clock report on ``route_trunks.odb`` counts 0 trunk runs below met3. The ECO's first pass buffered 5 SRAM outputs and ended at setup +0.081 ns and hold +0.052 ns at extraction. The second pass stopped in ``repair_timing -setup``, on its first iteration::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 334 GRT-0703
+
+Signoff-11's second pass ran through the same step. The cause is not known yet. The global router's incremental session is open during the repair, and the message comes from it, not from the resizer.
+
+The clock report on signoff-12's ``route.odb`` fails at ss on skew alone::
+
+    clk_dsp slow: 4989 sinks, insertion 3.879 ns at u_buf_b1/port0_data[0]$_DFF_P_/CLK, earliest 3.239 ns at u_buf_a0/u_macro/clk1, skew 0.640 ns
+    FAIL clk_dsp: skew 0.640 ns over 0.60 ns at the slow corner
+
+Arrivals at every sink on the tree database (placement wires) and on ``route.odb`` (extracted) were compared by hand, per second-level inverter. The tree stage leaves every branch between 3.25 and 3.52 ns. Routed, the branches of ``clk_dsp_second_9`` to ``clk_dsp_second_12`` come 0.22 to 0.34 ns later on average (the feedback and solver gates, ``u_buf_b1``'s port 1 and the lane gates). Their first-level inverters ``clk_dsp_first_5`` and ``clk_dsp_first_6`` are 0.07 ns later, with 0.41 ns of routed slew against 0.33 ns estimated, and the second-level nets below them add 0.1 to 0.2 ns more (``clk_dsp_gated_group_346`` +0.27 ns, ``clk_dsp_port_group_33`` +0.28 ns at their inputs). The branch of ``clk_dsp_second_8`` (``u_buf_a0``'s ports and the relay of ``u_buf_b0``'s port 0) comes 0.02 to 0.07 ns earlier. In tree 9 the relayed registers were the latest taps, and the balancing raised every other tap to 3.537 ns. Tree 13's latest tap is 3.451 ns, so its early taps stand lower, while the routed lateness of the long branches is the same. The placement estimate does not see the detours of those long trunk nets around the macros, and no balancing at the tree stage can correct what it does not see. The fix is to balance against the routed trunk: route the trunk nets alone as the trunk trial does, extract them, and give the taps their delay stages from those arrivals.
+
 Open after these runs
 =====================
 
-- the relays' clock pin slew (257 ps at tt against 150 ps on 22 pins in signoff-10): the relays must drive taps among their registers, and the tree must be judged again at the tree stage and route
-- the SRAM output ``u_buf_a1/u_macro/dout0[14]`` 1.3 fF over its capacitance limit after the ECO's second pass
+- skew 0.640 to 0.645 ns at ss on the routed databases of trees 12 and 13 (limit 0.6 ns): the long branches route 0.22 to 0.34 ns later than the tree stage estimates, and the tap balancing must be done against the routed trunk
+- the second ECO pass of signoff-12 stopped in ``repair_timing`` on GRT-0703, whose cause is not known
 - then a release run through sign-off and ``signoff run --release``
-- the tree stage does not repeat exactly between clones (two delay stages flipped differently), so a clone's later stages differ from the checkout's by a few cells; the cause was not found
-- ``make trunk-trial`` leaves 1 run below met3 (5.7 um of met1 on ``clk_dsp_delay_679`` along a row of seven diodes); the route stage has none on any of the three routes
-- the ECO fix of 4db2aae has been run on signoff-9's database through the first pass's routing and antenna rounds only
+- tree 13's trunk trial leaves 1 run below met3 (5.4 um of met1 at the output pin of ``clk_dsp_gated_group_277``); signoff-12's trunk pass has none

@@ -463,3 +463,39 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 router violations; clock report on ``final.odb`` passes: 0 trunk runs, worst clock slew 0.427 ns, insertion 3.858 ns, skew 0.484 ns at ss
      - Power recovery: gated SRAM port clocks
+   * - trials-13
+     - f642a0d RTL; trees 11 to 13 from the placed database of be117dc, tree 13 kept (b9a438b); ``make trunk-trial`` on each, ``make macro-hold`` on trees 12 and 13
+     - clock tree and trunk trial
+     - 1
+     - 57,902
+     - –
+     - +0.017 (tree stage)
+     - 0
+     - +0.089 (tree stage)
+     - –
+     - trunk trial 0, 4 and 1 runs below met3; tree 13 at 3.517 ns insertion and 0.264 ns skew by the clock report (placement wires)
+     - Power recovery: gated SRAM port clocks
+   * - signoff-11
+     - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of be117dc (tree 12) with the locked limits beside it, run once through
+     - sign-off (SIGNOFF PASS from the command; the clock report fails, not signed off)
+     - 1
+     - 57,902
+     - 481,278
+     - +0.112 (sign-off)
+     - 0
+     - +0.053 (ff)
+     - 0
+     - 0 router violations, DRC and LVS clean; clock report fails: 2 trunk runs below met3, skew 0.645 ns at ss
+     - Power recovery: gated SRAM port clocks
+   * - signoff-12
+     - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of b9a438b (tree 13) with the locked limits beside it
+     - stopped in the second ECO pass (GRT-0703 in ``repair_timing``)
+     - 1
+     - 57,902
+     - –
+     - +0.081 (first ECO pass, ss)
+     - 0
+     - +0.052 (first ECO pass)
+     - 0
+     - 0 router violations; clock report on ``route.odb``: 0 trunk runs below met3, skew 0.640 ns at ss
+     - Power recovery: gated SRAM port clocks

@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Signed-off design: release 1.3 (tag v1.3).** Main also holds the release 1.4 change, which gates the SRAM port clocks for power and is not signed off: its clock tree now passes the clock report on every routed database made of it, and no release run of it has reached sign-off yet (see Release 1.4 below).
+**Signed-off design: release 1.3 (tag v1.3).** Main also holds the release 1.4 change, which gates the SRAM port clocks for power and is not signed off. Its release run signoff-11 passed the sign-off command at 45.5 mW, but the project's clock report fails on clock skew at ss (0.645 ns against 0.6 ns) and two trunk runs below met3 (see Release 1.4 below).
 
 **Signed off (release 1.3).** Run signoff-7 is `make signoff RECORD=1` in a clean clone of commit 39e58b3 with an empty build folder and the locked limits beside it, run once through without a stop in 3 hours 11 minutes (record "Seventh sign-off run"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. `signoff run --release` on the same build then gave SIGNOFF PASS with 30 checks passed, record included. Timing is met in both modes at ss, tt and ff, electrical is clean, and routing, antennas, DRC, LVS, parasitics, IR, power and clocks are clean. Every project check passes, the clock report included: no clock trunk runs below met3, where signoff-6 had 26 such runs. The plan's insertion and skew targets (3.5 ns and 0.25 ns) are still missed after three attempts. The figures stay within the requirements' limits, and both targets stand in the pending list.
 
@@ -36,7 +36,7 @@ Figures come from run signoff-7 (RTL of 84315ff, flow of 39e58b3) unless the row
 | antennas | clean | clean: 0 nets | signoff-7 |
 | data slew | 1.0 ns | met: 0 pins over at any corner, worst 0.804 ns at an SRAM address pin at ss | signoff-7 |
 | static IR drop per rail | 2% | 0.24% (4.27 mV on vssd1) at 74.9 mW | signoff-7 |
-| workload power (release 1.4 target) | 50 mW, of it at most 5 mW on the SRAM clock pins; the 28.0 mW that sign-off adds for the SRAMs is fixed | 74.9 mW in release 1.3 (27.6 mW SRAM Liberty part); 45.4 mW in signoff-8 (0.9 mW SRAM Liberty part), not signed off | signoff-7, signoff-8 power check |
+| workload power (release 1.4 target) | 50 mW, of it at most 5 mW on the SRAM clock pins; the 28.0 mW that sign-off adds for the SRAMs is fixed | 74.9 mW in release 1.3 (27.6 mW SRAM Liberty part); 45.5 mW in signoff-11 (0.9 mW SRAM Liberty part), not signed off | signoff-7, signoff-11 power check |
 | DRC | clean | clean: 236 rules, no marker (density not checked by the command) | signoff-7 |
 | LVS | clean | clean: 441,140 instances, 62,360 nets, 173 ports | signoff-7 |
 | starting utilization | 45% | 45.06% | place-3 |
@@ -49,26 +49,26 @@ Figures come from run signoff-7 (RTL of 84315ff, flow of 39e58b3) unless the row
 
 ## Release 1.4 (in progress, not signed off)
 
-Each SRAM port's clock now passes through its own clock gate, enabled by the port's registered chip select, and the wrapper read stages are clocked only in the cycle in which they capture (25 gates). In the tree each port gate stands beside its macro clock pin in place of a tap, under a group buffer that also drives the taps of the registers that launch into that port. Run signoff-8 is `make signoff RECORD=1` of commit 501cb7f in a clean clone with the locked limits beside it, run once through (record "Power recovery: gated SRAM port clocks").
+Each SRAM port's clock now passes through its own clock gate, enabled by the port's registered chip select, and the wrapper read stages are clocked only in the cycle in which they capture (25 gates). In the tree each port gate stands beside its macro clock pin in place of a tap, under a group buffer that also drives the taps of the registers that launch into that port. The latest release run to reach the sign-off command is signoff-11, `make signoff RECORD=1` of commit be117dc in a clean clone with the locked limits beside it, run once through (record "Power recovery: gated SRAM port clocks").
 
-| figure | signoff-7 (release 1.3) | signoff-8 |
+| figure | signoff-7 (release 1.3) | signoff-11 |
 |---|---|---|
-| workload power | 74.9 mW | 45.4 mW |
+| workload power | 74.9 mW | 45.5 mW |
 | SRAM Liberty part (clock pins and leakage) | 27.6 mW | 0.9 mW |
-| setup, func, ss / tt / ff | +0.027 / +3.740 / +4.450 ns | +0.048 / +3.729 / +4.497 ns |
-| hold, func, ss / tt / ff | +0.218 / +0.086 / +0.054 ns | +0.295 / +0.142 / +0.068 ns |
-| clk_dsp insertion / skew at ss | 3.794 / 0.521 ns | 3.863 / 0.535 ns |
-| worst clock net slew | 0.469 ns | 0.582 ns (limit 0.5) |
-| trunk runs below met3 | 0 | 4 |
-| die area | 4,945,393 um2 | 4,959,477 um2 (goal 4,950,000) |
+| setup, func, ss / tt / ff | +0.027 / +3.740 / +4.450 ns | +0.112 / +3.781 / +4.520 ns |
+| hold, func, ss / tt / ff | +0.218 / +0.086 / +0.054 ns | +0.213 / +0.093 / +0.053 ns |
+| clk_dsp insertion / skew at ss | 3.794 / 0.521 ns | 3.891 / 0.645 ns (limit 0.6) |
+| worst clock net slew at ss | 0.469 ns | 0.413 ns |
+| clock pin slew at tt | 121.8 ps | 136.3 ps |
+| trunk runs below met3 | 0 | 2 |
+| static IR drop | 0.24% | 0.13% |
+| die area | 4,945,393 um2 | 4,945,393 um2 |
 
-The power targets are met, and so are setup and hold in both modes at every corner, IR, DRC and LVS. The sign-off command failed on the die area goal, and the clock report failed on four trunk runs below met3 and two clock slews over 0.5 ns. The scan procedure check and the views read also failed, on chain lengths and pin positions that commits 1dadcca and 36346fe have since corrected (the floorplan now keeps the outline of RTL freeze).
+In signoff-11 the sign-off command gave SIGNOFF PASS (29 checks passed), and every own check passed except the clock report. The power targets are met, and so are setup and hold in both modes at every corner, the clock pin slew at tt, IR, DRC and LVS. The clock report fails on two trunk runs below met3 and on skew, 0.645 ns at ss against the 0.6 ns limit. Release 1.4 is therefore not signed off, and `signoff run --release` was not run.
 
-The tree of commit 086aba4 removes the causes of the clock report's failures. The feedback and solver gates drive their group buffers through one clkbuf_16 beside them (the gate's own output gave 0.514 ns into eleven loads). At the four ports whose gate and launch registers span more than 800 um, the far registers hang on relays beside the port's group buffer, since the group net of `u_buf_b0`'s port 1 ran around the macro (0.567 ns). Taps are balanced towards the latest tap, and delay chains keep clear of macro margins. On the checkout's routed database the clock report passes at ss and ff: 0 trunk runs below met3, worst clock slew 0.430 ns, insertion 3.847 ns and skew 0.469 ns at ss (1.434 ns and 0.167 ns at ff). SRAM-input hold at the tree stage is +0.430, +0.242 and +0.166 ns at ss, tt and ff.
+Earlier runs of the change are in the record. Signoff-8 failed on the die area goal, two clock slews and four trunk runs. The tree of 086aba4 fixed those, and signoff-10 then failed the sign-off clock check on 22 register clock pins at tt (257 ps), which relays of that tree drove directly over long runs, and the electrical check on one SRAM output. Commit eecf63e gives those registers taps of their own that the relays drive, and be117dc makes the ECO buffer every SRAM output over 80% of its capacitance limit at the pin. Signoff-11 shows both fixes in sign-off. Its two trunk runs come from tree cells that were no longer mirrored. Commit b9a438b mirrors them by a rule of its own, which also makes the tree stage repeat exactly from run to run (it did not before, which explains the earlier clone differences).
 
-Release run signoff-9 of 086aba4 stopped in the first ECO pass: the incremental global route of the patch dropped the double-width rule of one trunk net, and the pass stops on that by design. Its routed database also passes the clock report (3.856 ns, 0.478 ns). Commit 5155a0a lets that route leave its last 4 edges over capacity to the detailed router; the record says what that changed and what it has not yet been shown to do.
-
-Release run signoff-10 of 5155a0a, started at 16:45 from an empty build folder, passed the ECO's first pass (no congestion was left at its patch, setup +0.017 ns and hold +0.054 ns at extraction) and its clock report on `route.odb` passes as well (3.849 ns, 0.472 ns). The ECO choice kept the second pass (setup +0.123 ns at ss; one electrical violator in the flow's own report, the capacitance at `u_buf_a1/u_macro/dout0[14]` at its 0.03 pF limit with slack -0.00), and every own check passed on its final database: the clock report at ss and ff (0 trunk runs below met3, worst clock slew 0.427 ns, insertion 3.858 ns and skew 0.484 ns at ss, 1.440 ns and 0.175 ns at ff) with the trunk spacing check, the floorplan and scan check, the SDC derate check, the X-check, the scan shift simulation, the scan procedure check and the views read. The sign-off command had already failed two checks when this session's work was landed, which ends the run before its verdict. One is the clock pin slew at tt: 257 ps against 150 ps on 22 registers that the relays drive directly over their long runs. The other is the electrical check: `u_buf_a1/u_macro/dout0[14]` is 1.3 fF over its capacitance limit after the ECO. 21 other checks passed. `signoff run --release` was not run. Next, the relays must drive taps among their registers. Commit 4db2aae adds the second ECO fix that signoff-9's database needed (the global router reads its usage again after the detailed route, else its antenna repair writes congested guides, DRT-0352). The next release run is to be made on 4db2aae, followed by `signoff run --release`.
+Run signoff-12 of b9a438b has 0 trunk runs below met3 after its trunk pass, but it stopped in the second ECO pass on a global router error inside `repair_timing` (GRT-0703), whose cause is not yet known. Its routed database fails the clock report on skew too (0.640 ns at ss). Arrivals compared sink by sink show the cause. The long branches under four second-level inverters route 0.22 to 0.34 ns later than the tree stage estimates, since placement wires do not see their detours around the macros. The next tree will balance its taps against the routed trunk.
 
 ## What is closed and what is open
 
@@ -79,11 +79,11 @@ The trunk nets are routed first and alone in the route stage, with met1 and met2
 Open, each with its figure and cause in `signoff/pending` or the records "Seventh sign-off run" and "Trunk layers, ninth attempt (antenna rounds)":
 
 - the plan's insertion (3.5 ns) and skew (0.25 ns) targets, after three attempts: 3.794 ns and 0.521 ns at ss in signoff-7, within the limits
-- five surviving mutants in signoff-8 (4, 19, 28, 101 and 106), four of them equivalent at the ports and one that needs 128 bursts; release 1.3's record gives each one's reason (`runs/function.rst`, which also lists mutant 26, not among signoff-8's survivors)
+- five surviving mutants in signoff-8 and again in signoff-11 (4, 19, 28, 101 and 106), four of them equivalent at the ports and one that needs 128 bursts; release 1.3's record gives each one's reason (`runs/function.rst`, which also lists mutant 26, not among signoff-8's survivors)
 - the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
 - setup at ss had +0.027 ns of margin in signoff-7: the ECO's second pass sized up one load of a weak shared driver and lost 10 ps; the flow now keeps the better ECO pass, and in signoff-8 the second pass was the better (+0.048 ns)
-- release 1.4: in signoff-10 the relays of 086aba4 put 22 register clock pins over the 150 ps limit at tt, and one SRAM output is 1.3 fF over its capacitance limit after the ECO; see Release 1.4 above and the pending row `clock_report`
-- with the trunk nets alone on the clock tree database (`make trunk-trial`), 1 run below met3 remains (5.7 um of met1 on `clk_dsp_delay_679`, along a row of seven diodes that the trial puts at that chain's first stage); the route stage has none
+- release 1.4: clock skew at ss 0.645 ns in signoff-11 and 0.640 ns on signoff-12's routed database (limit 0.6 ns), from long branches that route later than the tree stage estimates; signoff-11 also has 2 trunk runs below met3; signoff-12 stopped in the second ECO pass on GRT-0703; see Release 1.4 above and the pending row `clock_report`
+- with the trunk nets alone on the clock tree database (`make trunk-trial`), 1 run below met3 remains (5.4 um of met1 at the output pin of `clk_dsp_gated_group_277`); signoff-12's trunk pass has none
 
 The antenna stage repeated exactly for the flows of signoff-5 and signoff-6: two runs on one routed database gave the same database byte for byte. That test was not run on signoff-7's flow. The clone's trunk rounds, signal pass, antenna stage and first ECO pass printed the same report lines as the checkout's run of the same commit, time lines aside.
 
