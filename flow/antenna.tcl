@@ -89,7 +89,10 @@ if {$violations} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -congestion_report_file $build/antenna_congestion.rpt
+    # The name stays in a variable, since the router writes the report
+    # again after later detailed routes (see the ECO).
+    set congestion_report $build/antenna_congestion.rpt
+    global_route -end_incremental -congestion_report_file $congestion_report
     puts "antenna: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
     set lost [lmap net $trunks {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
     if {[llength $lost]} {
@@ -116,7 +119,7 @@ if {$violations} {
         set violations [check_antennas -report_file $build/route_antennas_$round.txt]
         if {!$violations} break
         remove_keep_out $keep
-        set added [pin_diode_round $build/route_antennas_$round.txt $held $build/antenna_congestion.rpt]
+        set added [pin_diode_round $build/route_antennas_$round.txt $held $congestion_report]
         set keep [keep_out $held]
         puts "antenna: round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"
             detailed_route -min_access_points $access_points -output_drc $build/antenna_drc.rpt -droute_end_iter 64 -verbose 1

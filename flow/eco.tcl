@@ -331,7 +331,10 @@ size_rounds split
 # Setup is repaired to a margin, since the reroute of the patch moves the
 # slack from the repair's own figure (+0.017 ns estimated against -0.040 ns
 # extracted on the decision loop in a trial with 935 nets rerouted).
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Buffer removal is left out. With the global router's incremental session
+# open, the first removal in signoff-12's second pass stopped the stage
+# (GRT-0703, no route segment at the pin).
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
 
 # Tie cells stay free as well. The route stage's diodes may stand against
@@ -485,7 +488,14 @@ foreach name $free {
 # clk_dsp_gated_group_270 (GRT-0273) to clear 4 edges over capacity. The
 # detailed router settles edges that few; its violation count, the
 # routing check and the clock report judge the result.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/${tag}_congestion.rpt
+# The report's name stays in a variable for the whole session. The router
+# keeps the name and writes the report again after later detailed routes,
+# and a name built in the call itself had been freed by then: signoff-11
+# and signoff-12 wrote their congestion reports to files with garbage
+# names in the clone's root, and a rerun of signoff-12's second pass
+# stopped on one (ODB-0269).
+set congestion_report $build/${tag}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 report_trunk_guides "after the incremental route"
 puts "eco: [grade3::assign_trunks] trunk nets on the rule after the incremental route"
 set lost {}
@@ -542,7 +552,7 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 1
         set added "global router's repair"
     } else {
-        set added [pin_diode_round $build/${tag}_antennas.txt $held $build/${tag}_congestion.rpt]
+        set added [pin_diode_round $build/${tag}_antennas.txt $held $congestion_report]
     }
     set keep [keep_out $held]
     puts "eco: antenna round $round, $violations nets over the rule, $added, [grade3::assign_trunks] trunk nets on the rule"

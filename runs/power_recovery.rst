@@ -383,10 +383,25 @@ The clock report on signoff-12's ``route.odb`` fails at ss on skew alone::
 
 Arrivals at every sink on the tree database (placement wires) and on ``route.odb`` (extracted) were compared by hand, per second-level inverter. The tree stage leaves every branch between 3.25 and 3.52 ns. Routed, the branches of ``clk_dsp_second_9`` to ``clk_dsp_second_12`` come 0.22 to 0.34 ns later on average (the feedback and solver gates, ``u_buf_b1``'s port 1 and the lane gates). Their first-level inverters ``clk_dsp_first_5`` and ``clk_dsp_first_6`` are 0.07 ns later, with 0.41 ns of routed slew against 0.33 ns estimated, and the second-level nets below them add 0.1 to 0.2 ns more (``clk_dsp_gated_group_346`` +0.27 ns, ``clk_dsp_port_group_33`` +0.28 ns at their inputs). The branch of ``clk_dsp_second_8`` (``u_buf_a0``'s ports and the relay of ``u_buf_b0``'s port 0) comes 0.02 to 0.07 ns earlier. In tree 9 the relayed registers were the latest taps, and the balancing raised every other tap to 3.537 ns. Tree 13's latest tap is 3.451 ns, so its early taps stand lower, while the routed lateness of the long branches is the same. The placement estimate does not see the detours of those long trunk nets around the macros, and no balancing at the tree stage can correct what it does not see. The fix is to balance against the routed trunk: route the trunk nets alone as the trunk trial does, extract them, and give the taps their delay stages from those arrivals.
 
+Balancing by the global route (tried, not kept)
+===============================================
+
+One way to see the detours at the tree stage is the global route. A trial of the tree stage routed the whole design globally after the balancing, with the route stage's layer adjustments, took the parasitics from that route and balanced the taps again towards the latest tap. By those parasitics the tree read 4.146 ns of insertion and 0.737 ns of skew, and the balancing added 922 delay stages towards 4.144 ns. Against signoff-12's extracted route, per tap, the global route's figures were 0.168 ns late on average with a spread of 0.081 ns (0.016 to 0.386 ns), where the placement estimate was 0.154 ns early with a spread of 0.104 ns. The two errors correlate at 0.64. A tap that the global route puts 0.39 ns too late (``clk_dsp_tap_19`` to ``clk_dsp_tap_22``) would get two stages it does not need, so this was not kept and the tree stage stays as b9a438b has it. Balancing against the detailed route of the trunk nets alone, as the trunk trial makes it, is the next step.
+
+Second ECO pass of signoff-12, run again
+========================================
+
+The second pass was run again by hand on signoff-12's first-pass database, with the committed script of the time, and stopped in the same place (GRT-0703 in the first iteration of ``repair_timing -setup``, whose move sequence starts with buffer removal). With ``global_route -end_incremental`` and ``-start_incremental`` before the repair it stopped there too. With ``-skip_buffer_removal`` the repair ran through (2 instances sized up, no hold violation), but the detailed route after the patch then stopped while writing markers to a file with a garbage name::
+
+    [INFO DRT-0180] Post processing.
+    [ERROR ODB-0269] Unable to open ... to write markers
+
+The clones of signoff-11 and signoff-12 each hold a file with such a name in their root, written during the first ECO pass (23:03 and 23:49). Both hold a congestion report (``violation type: Horizontal congestion``), so the global router writes its congestion report again after a later detailed route, to a name that it kept from the ``-congestion_report_file`` argument of the pass's incremental route. That name was built in the call itself and had been freed by then. The ECO and the antenna stage now keep the name in a variable for the whole session, and the ECO's setup repair skips buffer removal (commit after 053d68d). With both changes the second pass ran through on signoff-12's first-pass database: the antenna round left 0 nets over the rule, the router 0 violations and 0 unrouted nets, and no file with a garbage name was written. Its extraction gives setup +0.120 ns and hold +0.052 ns. The congestion report's name was wrong only some of the time, so one clean run shows that the stage completes, not that the cause is gone.
+
 Open after these runs
 =====================
 
 - skew 0.640 to 0.645 ns at ss on the routed databases of trees 12 and 13 (limit 0.6 ns): the long branches route 0.22 to 0.34 ns later than the tree stage estimates, and the tap balancing must be done against the routed trunk
-- the second ECO pass of signoff-12 stopped in ``repair_timing`` on GRT-0703, whose cause is not known
+- the second ECO pass of signoff-12 stopped in ``repair_timing`` on GRT-0703, whose cause in the router is not known; the ECO now skips buffer removal, and keeps the congestion report's name in a variable (the router wrote reports to freed names)
 - then a release run through sign-off and ``signoff run --release``
 - tree 13's trunk trial leaves 1 run below met3 (5.4 um of met1 at the output pin of ``clk_dsp_gated_group_277``); signoff-12's trunk pass has none

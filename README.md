@@ -68,7 +68,7 @@ In signoff-11 the sign-off command gave SIGNOFF PASS (29 checks passed), and eve
 
 Earlier runs of the change are in the record. Signoff-8 failed on the die area goal, two clock slews and four trunk runs. The tree of 086aba4 fixed those, and signoff-10 then failed the sign-off clock check on 22 register clock pins at tt (257 ps), which relays of that tree drove directly over long runs, and the electrical check on one SRAM output. Commit eecf63e gives those registers taps of their own that the relays drive, and be117dc makes the ECO buffer every SRAM output over 80% of its capacitance limit at the pin. Signoff-11 shows both fixes in sign-off. Its two trunk runs come from tree cells that were no longer mirrored. Commit b9a438b mirrors them by a rule of its own, which also makes the tree stage repeat exactly from run to run (it did not before, which explains the earlier clone differences).
 
-Run signoff-12 of b9a438b has 0 trunk runs below met3 after its trunk pass, but it stopped in the second ECO pass on a global router error inside `repair_timing` (GRT-0703), whose cause is not yet known. Its routed database fails the clock report on skew too (0.640 ns at ss). Arrivals compared sink by sink show the cause. The long branches under four second-level inverters route 0.22 to 0.34 ns later than the tree stage estimates, since placement wires do not see their detours around the macros. The next tree will balance its taps against the routed trunk.
+Run signoff-12 of b9a438b has 0 trunk runs below met3 after its trunk pass, but it stopped in the second ECO pass on a global router error inside `repair_timing` (GRT-0703), whose cause is not yet known. Its routed database fails the clock report on skew too (0.640 ns at ss). Arrivals compared sink by sink show the cause. The long branches under four second-level inverters route 0.22 to 0.34 ns later than the tree stage estimates, since placement wires do not see their detours around the macros. The next tree will balance its taps against the routed trunk. The ECO now skips buffer removal in its setup repair and keeps its congestion report's name for the whole session, since the router wrote that report again later to a freed name. Run again by hand on signoff-12's first-pass database, the second pass then ran through with 0 router violations, setup +0.120 ns and hold +0.052 ns.
 
 ## What is closed and what is open
 
