@@ -396,7 +396,7 @@ The second pass was run again by hand on signoff-12's first-pass database, with 
     [INFO DRT-0180] Post processing.
     [ERROR ODB-0269] Unable to open ... to write markers
 
-The clones of signoff-11 and signoff-12 each hold a file with such a name in their root, written during the first ECO pass (23:03 and 23:49). Both hold a congestion report (``violation type: Horizontal congestion``), so the global router writes its congestion report again after a later detailed route, to a name that it kept from the ``-congestion_report_file`` argument of the pass's incremental route. That name was built in the call itself and had been freed by then. The ECO and the antenna stage now keep the name in a variable for the whole session, and the ECO's setup repair skips buffer removal (commit after 053d68d). With both changes the second pass ran through on signoff-12's first-pass database: the antenna round left 0 nets over the rule, the router 0 violations and 0 unrouted nets, and no file with a garbage name was written. Its extraction gives setup +0.120 ns and hold +0.052 ns. The congestion report's name was wrong only some of the time, so one clean run shows that the stage completes, not that the cause is gone.
+The clones of signoff-11 and signoff-12 each hold a file with such a name in their root, written during the first ECO pass (23:03 and 23:49). Both hold a congestion report (``violation type: Horizontal congestion``), so the global router writes its congestion report again after a later detailed route, to a name that it kept from the ``-congestion_report_file`` argument of the pass's incremental route. That name was built in the call itself and had been freed by then. The ECO and the antenna stage now keep the name in a variable for the whole session, and the ECO's setup repair skips buffer removal (commit 8f1bd7b). With both changes the second pass ran through on signoff-12's first-pass database: the antenna round left 0 nets over the rule, the router 0 violations and 0 unrouted nets, and no file with a garbage name was written. Its extraction gives setup +0.120 ns and hold +0.052 ns. The congestion report's name was wrong only some of the time, so one clean run shows that the stage completes, not that the cause is gone.
 
 Open after these runs
 =====================
