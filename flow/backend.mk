@@ -20,7 +20,7 @@ eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 views: $(VIEW_FILES) $(PORT_SLACKS)
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamps,flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc grade3/grade3.tcl)
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(call stamps,flow/cts.tcl flow/clock_tree.tcl flow/clock_corrections.txt constraints/func.sdc grade3/grade3.tcl)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
 	grep -h '^[a-z_]*:' $(BUILD)/cts_clock.txt
 
@@ -167,6 +167,15 @@ macro-hold: $(HOLD_DB)
 	  MODE=$$mode HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(BUILD)/macro_hold_$$mode.txt $(OPENROAD) flow/macro_hold.tcl > $(BUILD)/macro_hold_$$mode.log 2>&1 || { tail -5 $(BUILD)/macro_hold_$$mode.log; exit 1; }; \
 	  cat $(BUILD)/macro_hold_$$mode.txt; \
 	done
+
+# CLOCK CORRECTIONS
+# Writes flow/clock_corrections.txt from this build's routed database,
+# which the tree stage then reads. The file is committed, so it is made
+# by hand from a build of the commit that it names.
+.PHONY: clock-corrections
+clock-corrections: $(BUILD)/route.odb $(call stamps,flow/clock_corrections.tcl)
+	CORRECTION_DB=$< CORRECTION_SOURCE=$$(git rev-parse --short HEAD) $(OPENROAD) flow/clock_corrections.tcl > $(BUILD)/clock_corrections.log 2>&1 || (tail -20 $(BUILD)/clock_corrections.log; exit 1)
+	grep -h '^corrections:' $(BUILD)/clock_corrections.log
 
 # TRUNK TRIAL
 # The trunk nets routed alone on the clock-tree database, and the clock

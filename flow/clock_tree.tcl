@@ -11,6 +11,8 @@ namespace eval clock_tree {
     array set taps {}
     variable heads                  ;# clock -> {inst ...}, group buffers and gates below the inverters
     array set heads {}
+    variable corrections            ;# cell name -> routed minus estimated arrival at its input, ns
+    array set corrections {}
 }
 
 # SINKS
@@ -576,8 +578,33 @@ proc clock_tree::pin_point {iterm} {
 
 # BALANCE
 
+# Routed minus estimated arrival at each listed cell's input, from a file
+# of name and value lines that flow/clock_corrections.tcl writes.
+proc clock_tree::read_corrections {file} {
+    variable corrections
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[string match "#*" $line]} continue
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "$file: cannot read line: $line"
+        }
+        set corrections([lindex $line 0]) [lindex $line 1]
+    }
+    close $in
+    return [array size corrections]
+}
+
+proc clock_tree::correction {cell} {
+    variable corrections
+    set name [$cell getName]
+    if {[info exists corrections($name)]} {
+        return $corrections($name)
+    }
+    return 0.0
+}
+
 # {cell middle} for each listed cell with sinks below it: the middle of
-# its sinks' earliest and latest arrival.
+# its sinks' earliest and latest arrival, plus the cell's correction.
 proc clock_tree::middles {cells} {
     set arrival [arrivals]
     set middles {}
@@ -590,7 +617,7 @@ proc clock_tree::middles {cells} {
             }
         }
         if {![llength $values]} continue
-        set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+        set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 + [correction $cell]}]
         lappend middles [list $cell $middle]
     }
     return $middles
@@ -777,6 +804,7 @@ proc clock_tree::report_arrivals {clocks file} {
     set out [open $file w]
     foreach clock $clocks {
         set all {}
+        set corrected {}
         set lines {}
         foreach tap $taps($clock) {
             lassign [below [[output_pin $tap] getNet]] nets sinks
@@ -787,12 +815,18 @@ proc clock_tree::report_arrivals {clocks file} {
                 }
             }
             if {![llength $values]} continue
+            set correction [correction $tap]
             lappend all {*}$values
-            lappend lines [format "  %-40s %5d sinks  %6.3f .. %6.3f ns" [$tap getName] [llength $values] \
-                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            lappend corrected {*}[lmap value $values {expr {$value + $correction}}]
+            lappend lines [format "  %-40s %5d sinks  %6.3f .. %6.3f ns  correction %+.3f ns" [$tap getName] [llength $values] \
+                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $correction]
         }
         set summary [format "%s: %d sinks, insertion %.3f ns, skew %.3f ns (slow corner, late derate)" $clock [llength $all] \
             [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+        puts "cts: $summary"
+        puts $out $summary
+        set summary [format "%s: with the taps' corrections, insertion %.3f ns, skew %.3f ns" $clock \
+            [tcl::mathfunc::max {*}$corrected] [expr {[tcl::mathfunc::max {*}$corrected] - [tcl::mathfunc::min {*}$corrected]}]]
         puts "cts: $summary"
         puts $out $summary
         puts $out [join $lines "\n"]

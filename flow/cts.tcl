@@ -105,6 +105,21 @@ estimate_parasitics -placement
 # hclk is brought to the arrival of clk_dsp. In shift mode one tester
 # clock drives both trees, and an early hclk tree launched the AHB
 # outputs ahead of that clock's mean arrival (output hold -0.074 ns at ff).
+#
+# The balancing adds to each head's and tap's estimated arrival what the
+# route added there on a routed database of an earlier tree (file
+# flow/clock_corrections.txt, made by make clock-corrections). The
+# placement estimate sees no signal wires beside the trunk, and on the
+# route of b9a438b they gave the trunk nets from 3% to 64% more
+# capacitance than the trunk nets routed alone: the branches under
+# clk_dsp_second_9 to clk_dsp_second_12, which cross the lanes' channels,
+# arrived up to 0.385 ns later than estimated and those under
+# clk_dsp_second_8 up to 0.07 ns earlier, 0.640 ns of routed skew against
+# 0.251 ns at this stage. Heads and taps are named in the order that the
+# tree is built, before any stage is added, so the names carry over while
+# the steps above stay as they are.
+set corrected [clock_tree::read_corrections flow/clock_corrections.txt]
+puts "cts: routed corrections for $corrected cells"
 clock_tree::report_arrivals {clk_dsp hclk} $build/cts_clock_unbalanced.txt
 foreach level {heads taps} {
     if {$level eq "taps"} {
