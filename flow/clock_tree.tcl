@@ -13,6 +13,7 @@ namespace eval clock_tree {
     array set heads {}
     variable corrections            ;# cell name -> routed minus estimated arrival at its input, ns
     array set corrections {}
+    variable tree_rows {}           ;# row y -> {x0 x1} spans of tree cells, for chain_points
 }
 
 # SINKS
@@ -631,7 +632,13 @@ proc clock_tree::middles {cells} {
 # the legalizer stacked its stages in adjacent rows, and the router
 # joined two of them with 5.2 um of met2 (clk_dsp_delay_749, route of the
 # held outline).
+# The points also stay off every other tree cell. Two stages of one chain
+# that the legalizer set on either side of a group buffer were joined over
+# that buffer's pin windows by 7.0 um of met1 (clk_dsp_delay_902, trunk
+# trial of 1898e1d).
 proc clock_tree::chain_points {x y width stages} {
+    variable delay_buffer
+    set stage_width [[[ord::get_db] findMaster $delay_buffer] getWidth]
     set ways [list [list 0 [dbu -6.0] 0] [list $width [dbu 6.0] 0] [list 0 0 [dbu -10.88]] [list 0 0 [dbu 10.88]]]
     foreach way $ways {
         lassign $way offset step_x step_y
@@ -639,7 +646,7 @@ proc clock_tree::chain_points {x y width stages} {
         set clear 1
         for {set stage 0} {$stage < $stages} {incr stage} {
             set point [list [expr {$x + $offset + $step_x * ($stage + 1)}] [expr {$y + $step_y * ($stage + 1)}]]
-            if {[clear_of_macros {*}$point] ne $point} {
+            if {[clear_of_macros {*}$point] ne $point || [over_tree_cell {*}$point $stage_width]} {
                 set clear 0
                 break
             }
@@ -656,6 +663,31 @@ proc clock_tree::chain_points {x y width stages} {
     return $points
 }
 
+
+# Tree cells and gates by the y of their row, as {x0 x1} spans
+proc clock_tree::find_tree_rows {} {
+    variable tree_rows
+    set tree_rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_tree_cell $inst] && ![is_gate $inst]} continue
+        set box [$inst getBBox]
+        dict lappend tree_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc clock_tree::over_tree_cell {x y width} {
+    variable tree_rows
+    if {![dict exists $tree_rows $y]} {
+        return 0
+    }
+    foreach span [dict get $tree_rows $y] {
+        lassign $span x0 x1
+        if {$x < $x1 && $x + $width > $x0} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # Late arrival at the slow corner of every clock pin of a register, latch
 # or macro, keyed by instance and pin.
@@ -675,7 +707,9 @@ proc clock_tree::arrivals {} {
 # the insertion up. Each stage stands 6 um from the one it drives, so
 # that a chain keeps to its row and the pin windows of the route stay
 # apart (chain_points). Stacked on one spot, the legalizer put the stages
-# of a chain in adjacent rows, where the router joined them on met2.
+# of a chain in adjacent rows, where the router joined them on met2. A
+# later round adds its stages at the upstream end of the chain, so that
+# no net of the chain passes over one of its own stages.
 proc clock_tree::balance {clock cells overshoot} {
     variable target
     variable delay_buffer
@@ -685,17 +719,29 @@ proc clock_tree::balance {clock cells overshoot} {
     }
     variable stage_delay
     variable count
+    variable tree_rows
+    find_tree_rows
     set added 0
     foreach item $middles {
         lassign $item cell middle
         set stages [expr {int(floor(($target($clock) - $middle + $overshoot) / $stage_delay))}]
         if {$stages < 1} continue
+        # A later round carries on from the far end of the cell's chain
         set pin [input_pin $cell]
-        lassign [$cell getLocation] x y
-        set points [chain_points $x $y [[$cell getMaster] getWidth] $stages]
+        set from $cell
+        while {1} {
+            set driver [driver [$pin getNet]]
+            if {$driver eq "NULL" || ![string match ${clock}_delay_* [$driver getName]] || [llength [loads [$pin getNet]]] != 1} break
+            set from $driver
+            set pin [input_pin $driver]
+        }
+        lassign [$from getLocation] x y
+        set points [chain_points $x $y [[$from getMaster] getWidth] $stages]
         for {set stage 0} {$stage < $stages} {incr stage} {
             set name ${clock}_delay_[incr count]
             set delay [add_cell $delay_buffer $name {*}[lindex $points $stage]]
+            set box [$delay getBBox]
+            dict lappend tree_rows [$box yMin] [list [$box xMin] [$box xMax]]
             set net [add_net $name]
             set upstream [$pin getNet]
             $pin disconnect
