@@ -144,12 +144,12 @@ The change that gates the SRAM port clocks was reviewed once, against the requir
      - A gate added one stage below a balanced tap puts the macro pins 0.43 to 0.59 ns late at ss, which gives 4.2 to 4.4 ns of insertion and 0.9 to 1.1 ns of skew.
      - serious
      - Each port gate takes the place of a tap beside its macro clock pin, driven by a group buffer, and the balancing walks through it to the macro pin.
-     - clock report at ss and ff on the tree stage's database before the RTL was committed; clock report of the release run
+     - clock report at ss and ff on the tree stage's database before the RTL was committed; clock report of the release run (signoff-14: 3.861 ns insertion and 0.368 ns skew at ss)
    * - P3
      - With the added stage on the capture side, hold at all 347 driven SRAM inputs falls by the gate's delay, to about -0.3, -0.11 and -0.06 ns at ss, tt and ff.
      - serious
      - With P2 the capture clock is back at the tap level, and the registers that launch into a port hang on taps of the same group buffer as its gate. At the four ports whose gate and launch registers span more than 800 um, the registers more than 450 um further from the gate than the nearest one hang on taps of their own, driven by relays beside that group buffer on its input net (commit eecf63e), since the group net around the macro gave 0.567 ns of clock slew. Those registers share the tree with the gate down to the group buffer's input net, one stage less than the others. Relays that drove the registers directly (commit 086aba4) gave 257 ps of clock pin slew at tt in signoff-10.
-     - ``make macro-hold`` on the tree stage's database in both modes; hold at every corner in both modes in the release run
+     - ``make macro-hold`` on the tree stage's database in both modes; hold at every corner in both modes in the release run (signoff-14: +0.230, +0.110 and +0.054 ns at ss, tt and ff in func)
    * - P4
      - The tree stage handed every gate on the port net to the unit-gate step, which builds taps from register loads and found none behind an SRAM gate (``max`` called with no arguments). Left out of that step, the gates would stay on the port net and pull it onto met1 and met2.
      - serious

@@ -499,3 +499,39 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 router violations; clock report on ``route.odb``: 0 trunk runs below met3, skew 0.640 ns at ss
      - Power recovery: gated SRAM port clocks
+   * - signoff-13
+     - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of c62dd5e (tree 13) with the locked limits beside it, run once through
+     - sign-off (SIGNOFF PASS from the command; the clock report fails, not signed off)
+     - 1
+     - 57,902
+     - 481,982
+     - +0.120 (sign-off)
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 router violations, DRC and LVS clean; both ECO passes ran through; clock report fails: skew 0.636 ns at ss
+     - Power recovery: gated SRAM port clocks
+   * - trials-15
+     - f642a0d RTL; trees 14 (1898e1d, routed corrections) and 15 (9897c68, chains off other tree cells) from the placed database of b9a438b; ``make trunk-trial`` on each, ``make macro-hold`` on tree 15
+     - clock tree and trunk trial
+     - 1
+     - 57,902
+     - –
+     - +0.039 (tree stage)
+     - 0
+     - +0.094 (tree stage)
+     - –
+     - trunk trial 1 and 0 runs below met3; tree 15 expects 3.805 ns insertion and 0.240 ns skew with the corrections
+     - Power recovery: gated SRAM port clocks
+   * - signoff-14
+     - f642a0d RTL; ``make signoff RECORD=1`` in a clean clone of 9897c68 (tree 15) with the locked limits beside it, run once through; then ``signoff run --release`` on its build
+     - sign-off (SIGNOFF PASS; every project check passes; release 1.4)
+     - 1
+     - 57,902
+     - 484,274
+     - +0.106 (sign-off)
+     - 0
+     - +0.054 (ff)
+     - 0
+     - 0 router violations, DRC and LVS clean; clock report passes: 0 trunk runs below met3, 3.861 ns insertion and 0.368 ns skew at ss
+     - Power recovery: gated SRAM port clocks
