@@ -1,7 +1,7 @@
 import numpy as np
 
-from model.constants import (CHANNEL_TAPS, CORR_LAGS, RESIDUALS, SEARCH_OFFSETS, SEARCH_START, STREAMS, TRAIN_BASE,
-                             training_symbols)
+from model.constants import (CHANNEL_TAPS, CORR_LAGS, MOVE_RATIO, RESIDUALS, SEARCH_OFFSETS, SEARCH_START, STREAMS,
+                             TRAIN_BASE, training_symbols)
 
 
 def sat16(x):
@@ -31,16 +31,23 @@ def correlate(y, t):
     return c
 
 
-def offset_energies(c):
-    return [int(np.sum(c[:, tau:tau + CHANNEL_TAPS] ** 2)) for tau in range(SEARCH_OFFSETS)]
+def lag_powers(c):
+    return [int(np.sum(c[:, j] ** 2)) for j in range(CORR_LAGS)]
 
 
-def choose_offset(energies):
-    """First largest energy."""
+def offset_energies(powers):
+    return [sum(powers[tau:tau + CHANNEL_TAPS]) for tau in range(SEARCH_OFFSETS)]
+
+
+def choose_offset(energies, powers):
+    """First largest energy, one lag later when the window's last lag is more than MOVE_RATIO times its first, so
+    that a strong last lag does not sit on l = 4 without a comparable lag in the decision column."""
     best = 0
     for tau, energy in enumerate(energies):
         if energy > energies[best]:
             best = tau
+    if best < SEARCH_OFFSETS - 1 and powers[best + CHANNEL_TAPS - 1] > MOVE_RATIO * powers[best]:
+        best += 1
     return best
 
 
@@ -58,8 +65,9 @@ def residuals(y, t, h, start):
 def estimate_channel(y, tsc):
     t = training_symbols(tsc)
     c = correlate(y, t)
-    energies = offset_energies(c)
-    tau = choose_offset(energies)
+    powers = lag_powers(c)
+    energies = offset_energies(powers)
+    tau = choose_offset(energies, powers)
     h = c[:, tau:tau + CHANNEL_TAPS].copy()
     start = TRAIN_BASE + tau
     return {"corr": c, "energy": energies, "tau": tau, "T": start, "channel": h, "residuals": residuals(y, t, h, start)}

@@ -15,6 +15,7 @@ FF_TAPS = STREAMS * DELAYS
 FB_TAPS = 4
 SEARCH_START = 63
 SEARCH_OFFSETS = 8
+MOVE_RATIO = 8                   # timing moves one lag when the last lag is stronger than this times the first
 CORR_LAGS = SEARCH_OFFSETS + CHANNEL_TAPS - 1
 TRAIN_BASE = 58
 RESIDUALS = TRAIN_LENGTH - CHANNEL_TAPS + 1

@@ -26,8 +26,11 @@ def read(y, s, m):
 def estimate_channel(y, t):
     c = np.array([[sum(t[5 + i] * read(y, s, SEARCH_START + j + i) for i in range(16)) / 16 for j in range(CORR_LAGS)]
                   for s in range(STREAMS)])
-    energies = [np.sum(np.abs(c[:, tau:tau + CHANNEL_TAPS]) ** 2) for tau in range(SEARCH_OFFSETS)]
+    powers = np.sum(np.abs(c) ** 2, axis=0)
+    energies = [np.sum(powers[tau:tau + CHANNEL_TAPS]) for tau in range(SEARCH_OFFSETS)]
     tau = int(np.argmax(energies))
+    if tau < SEARCH_OFFSETS - 1 and powers[tau + CHANNEL_TAPS - 1] > constants.MOVE_RATIO * powers[tau]:
+        tau += 1
     h = c[:, tau:tau + CHANNEL_TAPS]
     start = TRAIN_BASE + tau
     e = np.array([[read(y, s, start + CHANNEL_TAPS - 1 + j)

@@ -38,6 +38,7 @@ module dfe_chest
   localparam int ACC_BITS = 20;            // 16 words of 16 bits with the rounding
   localparam int PARTIAL_BITS = 21;        // a word times -10 to 10
   localparam int ENERGY_BITS = 36;
+  localparam int POWER_BITS = 35;          // one lag's power, or its difference to another
   localparam int SUM_BITS = ENERGY_BITS + 1;
   localparam int TRAIN_BASE = 58;          // T for tau = 0
   localparam int TAP_SCRATCH = BUF_RESIDUAL_BASE + RESIDUALS;   // phase p, tap l at 470 + 5p + l
@@ -422,6 +423,9 @@ module dfe_chest
   logic                    square_negative;
   logic                    square_compare;
   logic [2:0]              square_tau;
+  logic                    square_first;
+  logic                    square_end;
+  logic                    square_leaving_best;
   logic                    value_valid;
   logic [1:0]              value_group;
   logic                    value_last;
@@ -445,6 +449,7 @@ module dfe_chest
   logic [2:0]              take_tau;
   logic [ENERGY_BITS-1:0]  run;
   logic [ENERGY_BITS-1:0]  best;
+  logic [ENERGY_BITS-1:0]  square_term;
   logic [ENERGY_BITS-1:0]  addend;
   logic [SUM_BITS-1:0]     energy_sum;
   logic                    energy_carry;
@@ -458,6 +463,9 @@ module dfe_chest
       square_negative <= slot_negative;
       square_compare <= slot_compare;
       square_tau <= slot_tau;
+      square_first <= !slot_antenna;
+      square_end <= slot_antenna;
+      square_leaving_best <= slot_negative && slot_tau == 3'(best_tau + 3'd1);
     end
   end
 
@@ -518,11 +526,13 @@ module dfe_chest
     endcase
   endfunction
 
+  assign square_term = ENERGY_BITS'($signed(partial)) << (4 * partial_group);
+
   always_comb begin
     if (compare_valid) begin
       addend = ~best;
     end else begin
-      addend = ENERGY_BITS'($signed(partial)) << (4 * partial_group);
+      addend = square_term;
     end
   end
 
@@ -575,14 +585,97 @@ module dfe_chest
     end
   end
 
+  // LAG POWER
+  // Each lag's power is also summed on its own. The window taken is one lag
+  // later than the best when the best window's last lag is more than eight
+  // times its first, so that a strong path does not sit on tap 4, outside
+  // the decision column, with nothing comparable inside it. The first lag's
+  // power is known only when it is subtracted for the next offset, so the
+  // subtraction starts from the last lag's power over eight. The window
+  // moves on a positive result, or on zero with a remainder.
+  logic                   value_first;
+  logic                   value_end;
+  logic                   value_leaving;
+  logic                   partial_first;
+  logic                   partial_end;
+  logic                   partial_leaving;
+  logic                   value_added;
+  logic                   partial_added;
+  logic [POWER_BITS-1:0]  power;
+  logic [POWER_BITS-1:0]  power_base;
+  logic [SUM_BITS-1:0]    power_sum;
+  logic [POWER_BITS-1:0]  entering;         // last added lag
+  logic [POWER_BITS-1:0]  best_last;        // lag tau + 4 of the best offset
+  logic                   shift_best;
+  logic [2:0]             chosen_tau;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_first <= 1'b0;
+      value_end <= 1'b0;
+      partial_first <= 1'b0;
+      partial_end <= 1'b0;
+    end else begin
+      value_first <= square_active && square_count == 4'd0 && square_first;
+      value_end <= square_active && square_count == 4'd15 && square_end;
+      partial_first <= value_first;
+      partial_end <= value_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    value_leaving <= square_leaving_best;
+    partial_leaving <= value_leaving;
+    value_added <= !square_negative;
+    partial_added <= value_added;
+  end
+
+  always_comb begin
+    if (!partial_first) begin
+      power_base = power;
+    end else if (partial_leaving) begin
+      power_base = best_last >> MOVE_SHIFT;
+    end else begin
+      power_base = '0;
+    end
+  end
+
+  assign power_sum = carry_sum(SUM_BITS'(power_base), SUM_BITS'(square_term), 1'b0);
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      power <= power_sum[POWER_BITS-1:0];
+    end
+    if (partial_valid && partial_end && partial_added) begin
+      entering <= power_sum[POWER_BITS-1:0];
+    end
+    if (take_valid && take_better) begin
+      best_last <= entering;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_best <= 1'b0;
+    end else begin
+      if (start || (take_valid && take_better)) begin
+        shift_best <= 1'b0;
+      end else if (partial_valid && partial_end && partial_leaving) begin
+        shift_best <= !power_sum[POWER_BITS-1] && (power_sum[POWER_BITS-1:0] != '0 || best_last[MOVE_SHIFT-1:0] != '0);
+      end
+    end
+  end
+
+  assign chosen_tau = best_tau + 3'(shift_best);
+
   // TIMING
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tau <= '0;
       timing <= '0;
     end else if (state == SELECT && energy_done) begin
-      tau <= best_tau;
-      timing <= 7'(TRAIN_BASE) + 7'(best_tau);
+      tau <= chosen_tau;
+      timing <= 7'(TRAIN_BASE) + 7'(chosen_tau);
     end
   end
 
@@ -625,7 +718,7 @@ module dfe_chest
 
   always_comb begin
     if (state == SELECT) begin
-      data = {21'd0, best_tau, 1'b0, 7'(TRAIN_BASE) + 7'(best_tau)};
+      data = {21'd0, chosen_tau, 1'b0, 7'(TRAIN_BASE) + 7'(chosen_tau)};
     end else if (tap_write) begin
       data = {rounded(acc_q[close_count]), rounded(acc_i[close_count])};
     end else if (residual_last) begin

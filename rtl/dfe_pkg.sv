@@ -15,6 +15,7 @@ package dfe_pkg;
   parameter int FB_TAPS = 4;
   parameter int SEARCH_START = 63;          // first stream position of the correlation
   parameter int SEARCH_OFFSETS = 8;
+  parameter int MOVE_SHIFT = 3;             // timing moves when the last lag exceeds 2^3 times the first
   parameter int CORR_LAGS = SEARCH_OFFSETS + CHANNEL_TAPS - 1;
   parameter int RESIDUALS = TRAIN_LENGTH - CHANNEL_TAPS + 1;   // 22 per stream
   parameter int RESIDUAL_VECTORS = RESIDUALS - 3;              // 19 stacked vectors

@@ -124,8 +124,13 @@ module dfe_regs
 
   // READ MUX
   logic       dsp_ready;
+  logic       config_pending_read;
   logic [9:0] read_word;
 
+  // The crossing sets its pending flag on the edge after config_write, so a read in the
+  // write's data phase adds the write here. The flag still falls one cycle after the
+  // acknowledge is seen, which is within the crossing's own uncertainty.
+  assign config_pending_read = config_pending || config_write;
   assign dsp_ready = !dsp_flag_seen && !config_asked;
   assign read_word = read_address[11:2];
 
@@ -136,7 +141,7 @@ module dfe_regs
       REG_CTRL[11:2]:          read_data[0] = ctrl_enable_next;
       REG_TSC[11:2]:           read_data[2:0] = tsc_next;
       REG_BURST_SAMPLES[11:2]: read_data[8:0] = burst_samples_next;
-      REG_STATUS[11:2]:        read_data[1:0] = {config_pending, dsp_ready};
+      REG_STATUS[11:2]:        read_data[1:0] = {config_pending_read, dsp_ready};
       REG_IRQ_STATUS[11:2]:    read_data[2:0] = irq_status_next;
       REG_IRQ_ENABLE[11:2]:    read_data[2:0] = irq_enable_next;
       REG_BURST_COUNT[11:2]:   read_data[15:0] = burst_count_next;

@@ -764,6 +764,64 @@ module tb_ctrl;
     wait_config_settled();
   endtask
 
+  // Gap idle cycles separate the write's address phase from the STATUS read's, so a gap of 0
+  // puts the read in the write's data phase.
+  task automatic status_after_write(input logic [11:0] address, input logic [31:0] data, input int gap);
+    wait_config_settled();
+    ahb_expect(REG_STATUS, 32'h1);
+
+    // write address phase
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(posedge hclk);
+    #1;
+    ahb_hwdata = data;
+
+    // idle cycles
+    if (gap > 0) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+    end
+    repeat (gap) begin
+      @(posedge hclk);
+      #1;
+    end
+
+    // status read
+    ahb_hsel = 1'b1;
+    ahb_haddr = REG_STATUS;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    check(ahb_hreadyout && !ahb_hresp, "status read not zero-wait");
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
+
+    // The crossing must still be busy here, or a read of 0x1 would be right.
+    check(config_pending, $sformatf("transfer after a write of %h over before a read %0d cycles later", address, gap));
+    check(ahb_hreadyout && !ahb_hresp && ahb_hrdata === 32'h3,
+          $sformatf("STATUS %0d cycles after a write of %h gave %h, expected 00000003", gap, address, ahb_hrdata));
+  endtask
+
+  task automatic test_status_after_write();
+    $display("test status after a configuration write");
+    for (int gap = 0; gap <= 3; gap++) begin
+      status_after_write(REG_CTRL, 32'h1, gap);
+      status_after_write(REG_TSC, 32'h5, gap);
+      status_after_write(REG_BURST_SAMPLES, 32'd400, gap);
+    end
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_write(REG_TSC, 32'h0);
+    ahb_write(REG_BURST_SAMPLES, 32'd312);
+    wait_config_settled();
+  endtask
+
   task automatic test_bursts();
     logic [31:0] value;
     $display("test bursts");
@@ -1025,6 +1083,7 @@ module tb_ctrl;
     test_registers();
     test_error_timing();
     test_config();
+    test_status_after_write();
     test_hresetn();
     test_bursts();
     test_dsp_reset();
