@@ -172,3 +172,53 @@ The change that gates the SRAM port clocks was reviewed once, against the requir
    * - p3
      - The tree stage's own arrival report walked clock buffers and inverters only, so the macro pins behind gates would first appear in the routed clock report.
      - The arrival report and the balancing walk through the port gates. The tree stage reports 4,989 sinks, the 14 macro pins among them.
+
+Timing rule change (release 1.5)
+================================
+
+A flat burst one or two symbols late was lost at any SNR, because the first-largest window put its path on tap ``l = 4``, outside the decision column. The change of the rule (plan, Channel estimate and timing) was read twice against the requirements and the plan, each time by a reader with no part in it, who worked concrete channels through the plan's formulas in a float model of their own. The first reading took a draft that moved the window on any stronger last lag. The second took the rule as it now stands. No requirement or target of release 1.4 was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The draft moved the window whenever ``P(τ'+4) > P(τ')`` and dropped lag ``τ'`` whatever its power. A noiseless unit-four burst (TSC 0) with ``P(3)`` = 15,670,127 and ``P(7)`` = 15,679,363 moved to ``τ* = 4``, the noise estimate rose from 5 to 3,918,108, and 88 of 116 symbols were wrong. 25 of 100 unit-four bursts failed at 20 dB, none under the first-largest rule.
+     - serious
+     - The window moves only when ``P(τ'+4) > 8·P(τ')``. The factor was taken from model runs of two paths four symbols apart with the earlier one 4 to 13 dB weaker.
+     - model tests ``test_noiseless_burst_decoded`` and ``test_unit_four_channel_has_no_error_floor``, and the mutation "moved on any stronger last lag"; accuracy table of the earlier path's ratio in the plan
+   * - T2
+     - A path beyond lag 11 leaves an image 8 lags earlier, 1.2 to 10 dB below it by TSC, which can win the window or hold ``l = 0``. The two-path channel with its first path at position 68 (TSC 4, 5 and 7) loses noiseless bursts at any SNR, and so does the three-path channel at 67 and 68. The plan said that such a path is not seen.
+     - serious
+     - None in the design. The losses are the same under the first-largest rule, and a 16-lag correlation that would remove most of them was not taken. The plan states the image, that the decoding range holds for a single path, and the measured losses (9, 3 and 9 of 1,000 noiseless bursts).
+     - model runs in the record "Release 1.5: timing rule and STATUS read"
+   * - T3
+     - The plan said that only ``τ' = 7`` leaves a lone strong lag on ``l = 4``. An image on ``l = 0`` also keeps the window (unit four at position 66, and at 63 with 5 dB of SNR).
+     - minor
+     - The plan names the image as the second case.
+     - as T2
+   * - T4
+     - The plan said that without the move the burst is lost whenever the first window is picked. That is false for a path at lags 0 to 3, which the first window puts on ``l = 0..3``.
+     - minor
+     - The sentence is limited to a path at lag 4 or later.
+     - model test ``test_near_flat_channels_decoded_at_every_offset``
+   * - T5
+     - "At most 9 dB" was rounded (a factor of 8 is 9.03 dB) and does not hold at ``τ' = 7``. When the later of two paths four symbols apart is up to 9.03 dB stronger, ``g_0`` holds only the earlier one, and the plan did not say so.
+     - minor
+     - The plan gives 9.03 dB for ``τ' < 7`` and says what ``g_0`` holds.
+     - accuracy table of the earlier path's ratio in the plan
+   * - T6
+     - A half-symbol path whose earlier phase starts at 68 keeps half of its energy outside ``g_0``, which "decodes" hid.
+     - minor
+     - The plan gives 58 to 67 for both phases in ``g_0`` and 68 with half the energy.
+     - model test ``test_half_symbol_path_decoded``
+   * - T7
+     - The factor of 8 and the decoding range rested on runs whose figures the plan did not give, and the accuracy section did not say where its bursts start.
+     - minor
+     - The accuracy section gives the burst positions and a table of two paths four symbols apart, the earlier one 4 to 12 dB weaker, at 15 and 30 dB.
+     - ``python3 -m model.accuracy``

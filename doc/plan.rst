@@ -78,7 +78,13 @@ Training symbols ``t[i]``, ``i = 0..25``, are +1 or -1. For each stream and each
 
 ``c_s[j] = (Σ_{i=0..15} t[5+i]·y_s[63 + j + i] + 8) >>> 4``
 
-computed on I and Q separately (16-bit result, no overflow). The energy of offset ``τ = 0..7`` is ``E(τ) = Σ_s Σ_{l=0..4} (c_re² + c_im²)`` of ``c_s[τ+l]``, exact. The chosen offset ``τ*`` is the first largest. The channel estimate is ``h_s[l] = c_s[τ*+l]``, and the training starts at stream position ``T = 58 + τ*``.
+computed on I and Q separately (16-bit result, no overflow). The power of lag j is ``P(j) = Σ_s (c_re² + c_im²)`` of ``c_s[j]``, and the energy of offset ``τ = 0..7`` is ``E(τ) = Σ_{l=0..4} P(τ+l)``, both exact. Let ``τ'`` be the first largest energy. The chosen offset ``τ*`` is ``τ' + 1`` if ``τ' < 7`` and ``P(τ'+4) > 8·P(τ')``, else ``τ'``. The channel estimate is ``h_s[l] = c_s[τ*+l]``, and the training starts at stream position ``T = 58 + τ*``.
+
+The second step keeps a strong path off tap ``l = 4``, which the decision column ``g_0`` (taps ``l = 0..3``, see Solver) does not hold, unless ``l = 0`` holds a path at most a factor of 8 (9.03 dB) weaker. The correlation of a single path is zero at 1 to 5 lags from it, so the path lies in up to five windows of nearly equal energy, and rounding and noise pick among them. For a path at lag 4 or later the first of them puts it on ``l = 4``, and without the step the burst is lost at any SNR whenever that one is picked. Since ``E(τ') >= E(τ'+1)`` gives ``P(τ') >= P(τ'+5)``, a moved window has a last lag more than eight times weaker than its fourth. For ``τ' < 7`` a window left in place has on ``l = 0`` a lag at most 9.03 dB below its ``l = 4`` lag. This keeps two paths four symbols apart (the unit-four channel) in the estimate, and when the later one is up to 9.03 dB stronger ``g_0`` holds only the earlier one. Moving on any stronger last lag would drop the earlier path, and then a unit-four burst whose later path is 0.1 dB stronger is lost at any SNR. The factor of 8 was taken from model runs of two paths four symbols apart, the earlier one 4 to 13 dB weaker, at 12 to 30 dB of SNR (see Reference and accuracy for the rule's figures).
+
+A single path on whole-symbol timing whose training starts at stream position 58 to 68 (burst symbol 0 from three symbols early to seven symbols late) therefore lies on ``l = 0..3`` and decodes. A single path starting at 69 can only lie on ``l = 4``. A path half a symbol off that timing starts at two positions, one in each phase stream. With the earlier of them at 58 to 67 both lie on ``l = 0..3``, and at 68 the later one lies on ``l = 4``, so ``g_0`` holds half of the path's energy.
+
+The range holds for a single path. The 16-symbol reference correlates to zero 1 to 5 lags from a path, but not 8 lags from it, where a path leaves an image 1.2 dB (TSC 4, 5 and 7) to 10 dB (TSC 0) below itself. A path beyond lag 11 is therefore seen through its image 8 lags earlier, and that image can win the window or sit on ``l = 0`` and keep the window in place. A channel with energy beyond lag 11 can then be lost at any SNR. In the bit-exact model, of 1,000 noiseless bursts each (125 for each TSC), the two-path channel with its first path at position 68 lost 9, and the three-path channel lost 3 at position 67 and 9 at 68, all with TSC 4, 5 or 7, under the first-largest rule and under this one alike (record "Release 1.5: timing rule and STATUS read" in ``runs/``). A wider correlation (16 lags, τ = 0..11) would remove most of these losses, and was not taken.
 
 Residuals ``e_s[j] = sat16(y_s[m] - Σ_{l=0..4} h_s[l]·t[m - l - T])`` for ``m = T + 4 + j``, ``j = 0..21``, on I and Q separately. They are written into the processed buffers at address ``448 + 32p + j`` of antenna a's buffer.
 
@@ -201,7 +207,7 @@ Reference and accuracy
 
 The model also runs a float64 reference of the same receiver on the same 12-bit samples, with the same timing rule, loading rule and decision loop. Over the test channels (two-path and three-path with noise and one co-channel interferer) the fixed-point receiver is within 0.2 dB of the reference at a raw bit error rate of 1e-2. Absolute error rates are measured up to 35 dB of SNR, where a receiver whose matrix is not positive definite would show an error floor.
 
-The float64 MMSE-DFE solution is compared with a direct solve written separately in the model. It builds the joint feedforward and feedback normal equations from the signal model ``Y_n[4s + d] = Σ_l h_s[l]·x[n + d - l]`` and the residual covariance, and solves them with a general solver. Over 60 bursts of all channels, with SNR from 0 to 35 dB and SIR from 0 to 20 dB, the largest relative differences are 5e-14 for the feedforward taps, 6e-14 for the feedback taps and 2e-14 for ``1 - ρ``. The same check rejects a matrix whose noise term is divided by 16 and a forward substitution that feeds the scaled ``v_k`` back.
+The float64 MMSE-DFE solution is compared with a direct solve written separately in the model. It builds the joint feedforward and feedback normal equations from the signal model ``Y_n[4s + d] = Σ_l h_s[l]·x[n + d - l]`` and the residual covariance, and solves them with a general solver. Over 60 bursts of all channels, with SNR from 0 to 35 dB and SIR from 0 to 20 dB, the largest relative differences are 4e-14 for the feedforward taps, 4e-14 for the feedback taps and 5e-14 for ``1 - ρ``. The same check rejects a matrix whose noise term is divided by 16 and a forward substitution that feeds the scaled ``v_k`` back.
 
 The test bursts carry random data and extended tail symbols in the guard period. Each symbol is held for two samples and passes a sample-spaced multipath channel with independent random path phases on each antenna. SNR is the desired signal power over the noise power, per sample and antenna. The interferer is a continuous 8PSK signal through its own two-path channel. The desired signal is 350 LSB rms at the converter.
 
@@ -213,15 +219,15 @@ three-path      0 (0 dB), 2 (-3 dB), 5 (-6 dB)
 unit four       0 (0 dB), 8 (0 dB), two unit paths four symbols apart
 ==============  ========================================
 
-The figures below come from ``python3 -m model.accuracy`` with seed 1 (200 bursts a point, 300 for the unit-four channel, about 3 minutes on 3 cores). The raw BER is taken from the signs of the 348 LLRs, and both receivers see the same bursts.
+The figures below come from ``python3 -m model.accuracy`` with seed 1 (200 bursts a point, 300 for the unit-four channel, about 3 minutes on 3 cores). Burst symbol 0 is at a random position from one symbol early to two symbols late. The raw BER is taken from the signs of the 348 LLRs (an LLR of 0 counts as bit 0), and both receivers see the same bursts.
 
 ==============  ==========  =====================  =====================  ========
 channel         interferer  SNR at BER 1e-2 fixed  SNR at BER 1e-2 float  loss
 ==============  ==========  =====================  =====================  ========
-two-path        SIR 10 dB   12.09 dB               12.08 dB               0.01 dB
-three-path      SIR 10 dB   13.95 dB               14.01 dB               -0.06 dB
-two-path        none        8.52 dB                8.50 dB                0.01 dB
-three-path      none        9.11 dB                9.09 dB                0.02 dB
+two-path        SIR 10 dB   11.55 dB               11.55 dB               0.00 dB
+three-path      SIR 10 dB   13.77 dB               13.84 dB               -0.07 dB
+two-path        none        8.32 dB                8.32 dB                0.00 dB
+three-path      none        8.99 dB                8.98 dB                0.01 dB
 unit four       none        11.13 dB               11.12 dB               0.01 dB
 ==============  ==========  =====================  =====================  ========
 
@@ -241,7 +247,21 @@ SNR        unit four,   unit four,
 
 Zero means no error in 104,400 bits, so there is no error floor up to 35 dB. With the interferer at SIR 10 dB the error rate flattens near 3e-3 above 16 dB in both receivers. The loading follows the noise estimate, which includes the interference, and 19 residual vectors give only a coarse 16x16 covariance.
 
-An all-zero burst gives 348 zero LLRs with ``FF_SHIFT = 40``. Noiseless bursts, noiseless bursts at full scale and clipped full-scale bursts of every channel factor without a negative pivot. The smallest pivot before the floor is 0.99998 ``δ``, on a noiseless full-scale burst whose matrix has many eigenvalues at the loading, and the noiseless bursts decode without error.
+Two paths four symbols apart with the earlier one weaker test the timing rule's move (60 bursts a point). Up to 9.03 dB below, the window keeps both paths and ``g_0`` holds only the weaker one. Further below, the window moves and drops it.
+
+===========  ===========  ===========  ===========  ===========
+earlier      fixed BER    float BER    fixed BER    float BER
+path below   at 15 dB     at 15 dB     at 30 dB     at 30 dB
+===========  ===========  ===========  ===========  ===========
+4 dB         6.47e-3      6.37e-3      0            0
+6 dB         4.41e-2      4.50e-2      0            0
+8 dB         1.15e-1      1.16e-1      0            0
+9 dB         9.69e-2      9.61e-2      4.31e-4      1.92e-4
+10 dB        2.02e-2      1.96e-2      1.92e-4      0
+12 dB        1.63e-3      1.44e-3      0            0
+===========  ===========  ===========  ===========  ===========
+
+An all-zero burst gives 348 zero LLRs with ``FF_SHIFT = 40``. Noiseless bursts, noiseless bursts at full scale and clipped full-scale bursts of every channel factor without a negative pivot. The smallest pivot before the floor is 1.00000 ``δ``, on noiseless full-scale bursts whose matrix has many eigenvalues at the loading, and the noiseless bursts decode without error.
 
 Units
 =====

@@ -18,6 +18,10 @@ CURVES = (
     ("three_path", None, (2, 4, 6, 8, 10, 12), 200),
 )
 FLOOR_CURVE = ("unit_4", None, (0, 5, 10, 15, 20, 25, 30, 35), 300)
+# two paths four symbols apart, the earlier one weaker by each of these, around the timing move
+EARLY_PATH_DB = (4, 6, 8, 9, 10, 12)
+EARLY_PATH_SNRS = (15, 30)
+EARLY_PATH_BURSTS = 60
 
 
 def hard_errors(llrs, bits):
@@ -63,6 +67,20 @@ def print_curve(profile, sir_db, snrs, bursts, seed, points):
     at_fixed = crossing(snrs, [p[0] / p[2] for p in points])
     at_float = crossing(snrs, [p[1] / p[2] for p in points])
     return at_fixed, at_float
+
+
+def early_path_table(pool, bursts, seed):
+    jobs = [(((0, -float(below)), (8, 0.0)), snr, None, bursts, seed + 100 * k + snr)
+            for k, below in enumerate(EARLY_PATH_DB) for snr in EARLY_PATH_SNRS]
+    points = iter(pool.map(one_point, jobs))
+    print(f"\ntwo paths four symbols apart, the earlier one weaker, {bursts} bursts a point, seed {seed}")
+    print("below dB" + "".join(f"   fixed {snr} dB   float {snr} dB" for snr in EARLY_PATH_SNRS))
+    for below in EARLY_PATH_DB:
+        row = ""
+        for _ in EARLY_PATH_SNRS:
+            e_fixed, e_float, bits = next(points)
+            row += f"   {e_fixed / bits:11.2e}   {e_float / bits:11.2e}"
+        print(f"{below:8d}{row}")
 
 
 def complex_samples(components):
@@ -114,6 +132,7 @@ def main():
             bursts = max(1, int(bursts * args.scale))
             points = measure(pool, profile, sir_db, snrs, bursts, args.seed)
             summary.append((profile, sir_db) + print_curve(profile, sir_db, snrs, bursts, args.seed, points))
+        early_path_table(pool, max(1, int(EARLY_PATH_BURSTS * args.scale)), args.seed)
     print("\nBER 1e-2 crossing (dB): profile, SIR, fixed, float, loss")
     for profile, sir_db, at_fixed, at_float in summary:
         print(f"{profile:11s} {str(sir_db):5s} {at_fixed:6.2f} {at_float:6.2f} {at_fixed - at_float:6.3f}")

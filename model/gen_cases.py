@@ -11,6 +11,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 TAPS_CHECKED = TAPS_NOISE + 1
 
+# near-flat channels, an echo 20 dB down one symbol before or after the main path
+ECHO_BEFORE = ((-2, -20.0), (0, 0.0))
+ECHO_AFTER = ((0, 0.0), (2, -20.0))
+
 
 def slot(rng, samples=312, tsc=0, mute=None, **burst):
     components = list(make_burst(rng, tsc=tsc, length=max(samples, 312), **burst)["components"])
@@ -34,12 +38,20 @@ def timeslot(rng):
 
 
 # After the all-zero, noiseless, full-scale and post-cursor bursts come the solver's and the timing
-# search's corners. Flat channels with the burst late by 7 and 8 symbols give timing offsets 6 and 7,
-# the first with offsets 6 and 7 within 0.02 % in energy. Antenna B silent, or only its odd samples,
-# gives channel taps that are exactly zero. The noiseless full-scale flat burst has a rank-one
-# matrix and ties in the timing search. The three-path bursts of seeds 210 and 213 have solver sums
-# that cancel to their last 5 bits. The noiseless flat burst one sample late at the last timing offset
-# has 1 - rho at 0.97 x 2^-10, below the floor, and its LLR scale saturates at 32767.
+# search's corners. Flat channels with the burst late by 7 and 8 symbols both end at timing offset 7.
+# The first has offsets 6 and 7 within 0.02 % in energy and is moved from 6 to 7. The second has its
+# path on the last tap, which no uncancelled column holds, so its bits are lost. Antenna B silent, or
+# only its odd samples, gives channel taps that are exactly zero. The noiseless full-scale flat burst
+# has a rank-one matrix and ties in the timing search. The three-path bursts of seeds 210 and 213
+# were picked, under the first-largest timing rule, for solver sums that cancel to their last 5 bits.
+# The current rule takes them one offset later, and that property was not measured again. The noiseless flat burst one sample late at the
+# last timing offset has 1 - rho at 0.97 x 2^-10, below the floor, and its LLR scale saturates at
+# 32767.
+#
+# The timing search moves each of the last five slots one offset later. At the first largest energy
+# the flat bursts and the ones with an echo before have the main path on the last tap, and the ones
+# with an echo after have the echo there. The flat burst late by 6 symbols is the only burst of the
+# cases at offset 6.
 def special(rng):
     return [zero_slot(1),
             slot(rng, tsc=4, profile="two_path", noise=False),
@@ -52,7 +64,12 @@ def special(rng):
             slot(rng, tsc=7, profile="flat", noise=False, scale=1900.0, lead=-1),
             slot(np.random.default_rng(210), tsc=2, profile="three_path", snr_db=20, lead=-1),
             slot(np.random.default_rng(213), tsc=5, profile="three_path", snr_db=20, lead=-1),
-            slot(np.random.default_rng(1), tsc=0, profile=((1, 0.0),), noise=False, lead=7)]
+            slot(np.random.default_rng(1), tsc=0, profile=((1, 0.0),), noise=False, lead=7),
+            slot(np.random.default_rng(223), tsc=7, profile="flat", snr_db=30, lead=1),
+            slot(np.random.default_rng(224), tsc=0, profile="flat", snr_db=30, lead=4),
+            slot(np.random.default_rng(230), tsc=6, profile="flat", snr_db=30, lead=6),
+            slot(np.random.default_rng(226), tsc=2, profile=ECHO_BEFORE, snr_db=30, lead=2),
+            slot(np.random.default_rng(231), tsc=7, profile=ECHO_AFTER, snr_db=30, lead=1)]
 
 
 def framing(rng):

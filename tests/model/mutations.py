@@ -9,13 +9,14 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
-from model import constants, direct, feedback, fp, gen_cases, ingest, receiver, reference, solver  # noqa: E402
+from model import chest, constants, direct, feedback, fp, gen_cases, ingest, receiver, reference, solver  # noqa: E402
 from model.fp import from_float  # noqa: E402
 
 # Each mutation plants one deliberate fault and names the tests that must fail with it.
 
 FADD, NORMAL, FRECIP, ITOF = fp.fadd, fp.normal, fp.frecip, fp.itof
 FORM = solver.form_matrix
+CHOOSE = chest.choose_offset
 FRAME, LLRS, LOADED, AS_COMPONENTS, SIGNAL = (ingest.frame_bursts, feedback.symbol_llrs, reference.loaded_matrix,
                                               receiver.as_components, direct.signal_matrix)
 
@@ -160,6 +161,11 @@ def mutations(folder):
          "test_receiver", ["test_direct_solve_rejects_wrong_matrices"]),
         ("signal model with the taps reversed", [(direct, "signal_matrix", lambda h: SIGNAL(h[:, ::-1]))],
          "test_receiver", ["test_signal_model_matches_samples"]),
+        ("timing offset never moved one lag later",
+         [(chest, "choose_offset", lambda energies, powers: CHOOSE(energies, [0] * len(powers)))],
+         "test_receiver", ["test_flat_burst_one_symbol_late", "test_near_flat_channels_decoded_at_every_offset"]),
+        ("timing offset moved on any stronger last lag", [(chest, "MOVE_RATIO", 1)],
+         "test_receiver", ["test_noiseless_burst_decoded", "test_unit_four_channel_has_no_error_floor"]),
         ("fixed-point INV_N of 1/19", [(solver, "INV_N", from_float(1 / 19))],
          "test_receiver", ["test_solver_close_to_float", "test_ber_loss_below_two_tenths_db"]),
         ("generator seeds changed", [(gen_cases, "CASE_LIST", tuple((n, b, s + 1) for n, b, s in gen_cases.CASE_LIST))],
@@ -179,7 +185,8 @@ def failed_tests(module, names):
                 if hasattr(test_class, name):
                     suite.addTest(loader.loadTestsFromName(name, test_class))
     result = unittest.TextTestRunner(stream=io.StringIO()).run(suite)
-    return {test.id().split(".")[-1] for test, _ in result.failures + result.errors}
+    # A failing subtest is reported under its own id, so its test method is taken from the case it belongs to.
+    return {getattr(test, "test_case", test).id().split(".")[-1] for test, _ in result.failures + result.errors}
 
 
 def main():

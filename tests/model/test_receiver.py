@@ -9,6 +9,8 @@ from model.constants import BURST_SYMBOLS, TRAIN_FIRST
 from model.fp import to_float
 
 TOLERANCE = 1e-9
+# near-flat channels, an echo 20 dB down one symbol before or after the main path
+NEAR_FLAT = (("flat", "flat"), ("echo before", ((-2, -20.0), (0, 0.0))), ("echo after", ((0, 0.0), (2, -20.0))))
 
 
 def complex_samples(components):
@@ -131,6 +133,59 @@ class FixedVersusFloat(unittest.TestCase):
                                                     sent["bits"])
             at_fixed, at_float = (crossing(snrs, list(e / (40 * 348))) for e in errors)
             self.assertLess(abs(at_fixed - at_float), 0.2, (profile, errors))
+
+
+class TimingOffset(unittest.TestCase):
+
+    def strongest_tap(self, result):
+        return int(np.argmax(np.sum(result["channel"] ** 2, axis=(0, 2))))
+
+    def test_flat_burst_one_symbol_late(self):
+        sent = make_burst(np.random.default_rng(4), "flat", snr_db=30.0, tsc=0, lead=1)
+        result = receiver.run_burst(sent["components"], 0)
+        self.assertEqual(hard_errors(result["llrs"], sent["bits"]), 0)
+        self.assertEqual(int(np.argmax(result["energy"])), 0)
+        self.assertEqual((result["tau"], self.strongest_tap(result)), (1, 3))
+
+    def test_near_flat_channels_decoded_at_every_offset(self):
+        # From 3 symbols early to 7 late the main path lands on correlation lags 0 to 10.
+        rng = np.random.default_rng(71)
+        for name, profile in NEAR_FLAT:
+            for lead in range(-3, 8):
+                for burst in (dict(noise=False), dict(snr_db=30.0)):
+                    for _ in range(3):
+                        tsc = int(rng.integers(0, 8))
+                        sent = make_burst(rng, profile, tsc=tsc, lead=lead, **burst)
+                        fixed = receiver.run_burst(sent["components"], tsc)
+                        floating = reference.run_burst(complex_samples(sent["components"]), tsc)
+                        with self.subTest(profile=name, lead=lead, tsc=tsc, **burst):
+                            self.assertEqual(hard_errors(fixed["llrs"], sent["bits"]), 0,
+                                             f"fixed tau {fixed['tau']}, strongest tap {self.strongest_tap(fixed)}")
+                            self.assertEqual(hard_errors(floating["llrs"], sent["bits"]), 0,
+                                             f"float tau {floating['tau']}")
+                            self.assertLess(self.strongest_tap(fixed), 4)
+
+    def test_half_symbol_path_decoded(self):
+        # One sample late, the path starts in phase 1 one stream position before phase 0.
+        rng = np.random.default_rng(73)
+        for lead in range(-3, 8):
+            for burst in (dict(noise=False), dict(snr_db=30.0)):
+                tsc = int(rng.integers(0, 8))
+                sent = make_burst(rng, ((1, 0.0),), tsc=tsc, lead=lead, **burst)
+                result = receiver.run_burst(sent["components"], tsc)
+                with self.subTest(lead=lead, tsc=tsc, **burst):
+                    self.assertEqual(hard_errors(result["llrs"], sent["bits"]), 0, f"tau {result['tau']}")
+
+    def test_last_offset(self):
+        # At offset 7 the rule has no later offset to move to, so a path one symbol beyond lag 10 stays on the
+        # last tap, outside the decision column.
+        rng = np.random.default_rng(72)
+        for lead, tap in ((7, 3), (8, 4)):
+            for burst in (dict(noise=False), dict(snr_db=30.0)):
+                tsc = int(rng.integers(0, 8))
+                sent = make_burst(rng, "flat", tsc=tsc, lead=lead, **burst)
+                result = receiver.run_burst(sent["components"], tsc)
+                self.assertEqual((result["tau"], self.strongest_tap(result)), (7, tap), (lead, burst))
 
 
 if __name__ == "__main__":

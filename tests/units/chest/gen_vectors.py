@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from model.channel import PROFILES, make_burst                     # noqa: E402
 from model.chest import estimate_channel, stream                   # noqa: E402
 from model.constants import CHANNEL_TAPS, RESIDUALS, TRAIN_BASE, training_symbols  # noqa: E402
+from model.gen_cases import ECHO_AFTER, ECHO_BEFORE                 # noqa: E402
 from model.ingest import derotate, pack_iq                          # noqa: E402
 from model.receiver import iq_word, residual_words                  # noqa: E402
 
@@ -51,7 +52,8 @@ def expected_words(chest):
 
 
 def cases(rng, count):
-    """Channel bursts over every offset, full-scale noise, and buffer contents at the 16-bit limits."""
+    """Channel bursts over every offset, full-scale noise, buffer contents at the 16-bit limits, and the timing
+    search's move to the next offset."""
     profiles = sorted(PROFILES)
     for n in range(count):
         tsc = n % 8
@@ -81,6 +83,24 @@ def cases(rng, count):
         pattern = np.where((m >= 0) & (m < 26), pattern, 32767)
         yield 6 - offset, 448, np.tile(pattern, (2, 1)), np.tile(-pattern, (2, 1))
 
+    # Each burst has its own generator, so that the bursts above keep their vectors. The first eight move one offset
+    # later. In the noiseless flat ones the last lag has 8 and 9 times the power of the first, so the first stays and
+    # the second moves. The flat one late by 8 symbols stays at offset 7 with its path on the last tap.
+    for seed, tsc, profile, settings in ((223, 7, "flat", dict(snr_db=30.0, lead=1)),
+                                         (227, 3, "flat", dict(snr_db=30.0, lead=2)),
+                                         (224, 0, "flat", dict(snr_db=30.0, lead=4)),
+                                         (220, 4, "flat", dict(snr_db=30.0, lead=7)),
+                                         (229, 5, ECHO_BEFORE, dict(snr_db=30.0, lead=1)),
+                                         (226, 2, ECHO_BEFORE, dict(snr_db=30.0, lead=2)),
+                                         (231, 7, ECHO_AFTER, dict(snr_db=30.0, lead=1)),
+                                         (234, 2, ECHO_AFTER, dict(snr_db=30.0, lead=2)),
+                                         (364, 4, "flat", dict(noise=False, lead=-2)),
+                                         (1102, 6, "flat", dict(noise=False, lead=-1)),
+                                         (235, 3, "flat", dict(snr_db=30.0, lead=8)),
+                                         (236, 4, "three_path", dict(snr_db=16.0, sir_db=10.0, lead=0))):
+        burst = make_burst(np.random.default_rng(seed), profile=profile, tsc=tsc, **settings)
+        yield tsc, 312, *derotated(burst["components"], 312)
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -93,6 +113,7 @@ def main():
 
     buffer_a, buffer_b, params, expect = [], [], [], []
     taus = np.zeros(8, dtype=int)
+    moved = 0
     saturated = 0
     for tsc, burst_samples, y_i, y_q in cases(rng, args.cases):
         buffers, y = buffers_of(y_i, y_q, burst_samples, rng)
@@ -102,13 +123,14 @@ def main():
         params.append((tsc << 12) | burst_samples)
         expect += expected_words(chest)
         taus[chest["tau"]] += 1
+        moved += int(chest["tau"] != np.argmax(chest["energy"]))
         saturated += int(np.sum(np.abs(chest["residuals"]) >= 32767))
     write_hex(os.path.join(args.out, "buffer_a.hex"), buffer_a)
     write_hex(os.path.join(args.out, "buffer_b.hex"), buffer_b)
     write_hex(os.path.join(args.out, "params.hex"), params)
     write_hex(os.path.join(args.out, "expect.hex"), expect)
-    print("chest vectors: %d cases, tau histogram %s, %d saturated residual components"
-          % (len(params), taus.tolist(), saturated))
+    print("chest vectors: %d cases, tau histogram %s, %d moved one offset later, %d saturated residual components"
+          % (len(params), taus.tolist(), moved, saturated))
 
 
 if __name__ == "__main__":
