@@ -90,8 +90,14 @@ mode = "func"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hsize", "ahb_htrans[0]", "ahb_hwdata"]
-reason = "the registers take word transfers only, so the transfer size and the sequential flag are not read, and write data above each register's width is not stored"
+names = [
+  "ahb_hsize", "ahb_htrans[0]",
+  "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+  "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "the registers take word transfers only, so the transfer size and the sequential flag are not read, and no register stores write data above bit 8"
 
 # CROSSINGS
 [[crossing]]
