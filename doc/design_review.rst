@@ -193,7 +193,7 @@ A flat burst one or two symbols late was lost at any SNR, because the first-larg
      - The window moves only when ``P(τ'+4) > 8·P(τ')``. The factor was taken from model runs of two paths four symbols apart with the earlier one 4 to 13 dB weaker.
      - model tests ``test_noiseless_burst_decoded`` and ``test_unit_four_channel_has_no_error_floor``, and the mutation "moved on any stronger last lag"; accuracy table of the earlier path's ratio in the plan
    * - T2
-     - A path beyond lag 11 leaves an image 8 lags earlier, 1.2 to 10 dB below it by TSC, which can win the window or hold ``l = 0``. The two-path channel with its first path at position 68 (TSC 4, 5 and 7) loses noiseless bursts at any SNR, and so does the three-path channel at 67 and 68. The plan said that such a path is not seen.
+     - A path beyond lag 11 leaves an image 8 lags earlier, 3 to 10 dB below it by TSC from the training symbols alone, which can win the window or hold ``l = 0``. The two-path channel with its first path at position 68 (TSC 4, 5 and 7) loses noiseless bursts at any SNR, and so does the three-path channel at 67 and 68. The plan said that such a path is not seen.
      - serious
      - None in the design. The losses are the same under the first-largest rule, and a 16-lag correlation that would remove most of them was not taken. The plan states the image, that the decoding range holds for a single path, and the measured losses (9, 3 and 9 of 1,000 noiseless bursts).
      - model runs in the record "Release 1.5: timing rule and STATUS read"

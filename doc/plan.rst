@@ -84,7 +84,7 @@ The second step keeps a strong path off tap ``l = 4``, which the decision column
 
 A single path on whole-symbol timing whose training starts at stream position 58 to 68 (burst symbol 0 from three symbols early to seven symbols late) therefore lies on ``l = 0..3`` and decodes. A single path starting at 69 can only lie on ``l = 4``. A path half a symbol off that timing starts at two positions, one in each phase stream. With the earlier of them at 58 to 67 both lie on ``l = 0..3``, and at 68 the later one lies on ``l = 4``, so ``g_0`` holds half of the path's energy.
 
-The range holds for a single path. The 16-symbol reference correlates to zero 1 to 5 lags from a path, but not 8 lags from it, where a path leaves an image 1.2 dB (TSC 4, 5 and 7) to 10 dB (TSC 0) below itself. A path beyond lag 11 is therefore seen through its image 8 lags earlier, and that image can win the window or sit on ``l = 0`` and keep the window in place. A channel with energy beyond lag 11 can then be lost at any SNR. In the bit-exact model, of 1,000 noiseless bursts each (125 for each TSC), the two-path channel with its first path at position 68 lost 9, and the three-path channel lost 3 at position 67 and 9 at 68, all with TSC 4, 5 or 7, under the first-largest rule and under this one alike (record "Release 1.5: timing rule and STATUS read" in ``runs/``). A wider correlation (16 lags, τ = 0..11) would remove most of these losses, and was not taken.
+The range holds for a single path. The 16-symbol reference correlates to zero 1 to 5 lags from a path, but not 8 lags before it, where the training symbols give -5/16 (TSC 0) to -11/16 (TSC 4, 5 and 7) of the path and three data symbols add to that. A path therefore leaves an image there, 3 to 10 dB below itself from the training symbols alone. A path beyond lag 11 is seen through its image 8 lags earlier, and that image can win the window or sit on ``l = 0`` and keep the window in place. A channel with energy beyond lag 11 can then be lost at any SNR. In the bit-exact model, of 1,000 noiseless bursts each (125 for each TSC), the two-path channel with its first path at position 68 lost 9, and the three-path channel lost 3 at position 67 and 9 at 68, all with TSC 4, 5 or 7, under the first-largest rule and under this one alike (record "Release 1.5: timing rule and STATUS read" in ``runs/``). A wider correlation (16 lags, τ = 0..11) would remove most of these losses, and was not taken.
 
 Residuals ``e_s[j] = sat16(y_s[m] - Σ_{l=0..4} h_s[l]·t[m - l - T])`` for ``m = T + 4 + j``, ``j = 0..21``, on I and Q separately. They are written into the processed buffers at address ``448 + 32p + j`` of antenna a's buffer.
 
