@@ -535,3 +535,27 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 router violations, DRC and LVS clean; clock report passes: 0 trunk runs below met3, 3.861 ns insertion and 0.368 ns skew at ss
      - Power recovery: gated SRAM port clocks
+   * - trials-16
+     - 3d95071 RTL (timing rule, STATUS read); ``make route`` in a worktree with the corrections of b9a438b's route, stopped in the antenna stage; ``make clock-corrections``'s script on its ``route_drt.odb``
+     - detailed route
+     - 1
+     - –
+     - –
+     - -0.275 (global route, after repair)
+     - -2.624
+     - +0.027 (global route)
+     - 0
+     - 0 router violations; clock report on ``route_drt.odb`` fails: 4.344 ns insertion, 0.866 ns skew, 2 trunk runs below met3
+     - Release 1.5: timing rule and STATUS read
+   * - signoff-15
+     - 3d95071 RTL; ``make signoff RECORD=1`` in a clean clone of 8c3835c (corrections from trials-16) with the locked limits beside it
+     - antenna stage reached when recorded; later stages not recorded here
+     - 1
+     - –
+     - –
+     - -0.312 (global route, after repair)
+     - -2.218
+     - +0.010 (global route)
+     - 0
+     - 0 router violations; clock report on ``route_drt.odb`` fails on 4 trunk runs below met3 (5.7 to 10.7 um); 3.890 ns insertion and 0.322 ns skew at ss
+     - Release 1.5: timing rule and STATUS read

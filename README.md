@@ -2,11 +2,11 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Signed-off design: release 1.4 (tag v1.4).** Release 1.4 gates the SRAM port clocks for power. Run signoff-14 is `make signoff RECORD=1` in a clean clone of commit 9897c68 with an empty build folder and the locked limits beside it, run once through without a stop in 3 hours 3 minutes (record "Power recovery: gated SRAM port clocks", section "Release run signoff-14"). Its sign-off step gave SIGNOFF PASS at `riverain_dfe`: 29 checks passed, lock included, and frozen, rebuilt, levels, faults and record were not applicable. `signoff run --release` on the same build then gave SIGNOFF PASS with 30 checks passed, record included. Every project check passes, the clock report included, with every clock trunk on met3 and met4. The workload draws 45.9 mW in the sign-off power check, against 74.9 mW in release 1.3. The plan's insertion and skew targets (3.5 ns and 0.25 ns) are still missed. The figures stay within the requirements' limits, and both targets stand in the pending list.
+**Signed-off design: release 1.4 (tag v1.4). Release 1.5 is not signed off.** Release 1.5 mends two faults of release 1.4's RTL: a burst whose strongest path landed on channel tap 4 was lost at any SNR, and a STATUS read right behind a configuration write showed CONFIG_PENDING 0. Its release run, signoff-15, is `make signoff RECORD=1` in a clean clone of commit 8c3835c with an empty build folder and the locked limits beside it (record "Release 1.5: timing rule and STATUS read"). On its routed database the project's clock report fails on four clock trunk nets that run 5.7 to 10.7 um on met1 between tree cells 6 to 11 um apart, against the limit of 5 um below met3. Insertion and skew there are 3.890 ns and 0.322 ns at ss, within the limits and over the plan's targets. The record holds the stages of signoff-15 that have finished. Release 1.4 was signed off, and it holds both faults. The targets table below is that of release 1.4.
 
-Release 1.4 is the commit that records run signoff-14, and the integration notes describe it. Release 1.3 (tag v1.3) records run signoff-7 (record "Seventh sign-off run"), the last design without the SRAM port gates. Release 1.2 (tag v1.2) records run signoff-6, which passed the sign-off command with 26 trunk runs below met3 and was not signed off (record "Sixth sign-off run"). Release 1.1 (tag v1.1) records run signoff-5, and release 1.0 (tag v1.0) run signoff-2.
+Release 1.4 is the commit that records run signoff-14 (record "Power recovery: gated SRAM port clocks"), and the integration notes describe it. Release 1.3 (tag v1.3) records run signoff-7 (record "Seventh sign-off run"). Release 1.2 (tag v1.2) records run signoff-6, which passed the sign-off command with 26 trunk runs below met3 and was not signed off (record "Sixth sign-off run"). Release 1.1 (tag v1.1) records run signoff-5, and release 1.0 (tag v1.0) run signoff-2. No release kept an ECO patch or a metal-change script, so none lies in the tree: each was laid out again from synthesis.
 
-**RTL freeze** is declared on the RTL of commit f642a0d, the gated SRAM port clocks of release 1.4: 57,902 standard cells and seven SRAMs after synthesis (sign-off's count in signoff-8). The earlier freeze, on the RTL of 84315ff (57,813 cells, 360,419 um2), opened for this change only, with the power report of signoff-7 as the reason. From here an RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared on the RTL of commit 3d95071, which the sign-off command's bench, coverage and mutants checks passed on 8c3835c. The freeze of release 1.4 (RTL of f642a0d) opened for the two faults above only, each with its failing case. From here an RTL change needs a reason from a report, a review or a failing test.
 
 The design is flat, so the flat timing that sign-off reports is the block's own timing.
 
@@ -14,7 +14,7 @@ The design is flat, so the flat timing that sign-off reports is the block's own 
 
 ## Targets and results
 
-Figures come from run signoff-14 (RTL of f642a0d, flow of 9897c68) unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
+Figures come from run signoff-14 (RTL of f642a0d, flow of 9897c68), release 1.4, unless the row names another run. Timing is at ss 1.60 V 100 C with the grade derates unless a corner is named. SRAM timing rests on the kit's typical-only Liberty and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,27 +45,20 @@ Figures come from run signoff-14 (RTL of f642a0d, flow of 9897c68) unless the ro
 | RTL coverage, lines and branches | 90% | 99.4% and 98.2% | signoff-14 coverage check |
 | mutants caught, all and control | 85% and 70% | 90% and 90% | signoff-14 mutants check |
 
-## Release 1.4
+## Release 1.5
 
-Each SRAM port's clock now passes through its own clock gate, enabled by the port's registered chip select, and the wrapper read stages are clocked only in the cycle in which they capture (25 gates). In the tree each port gate stands beside its macro clock pin in place of a tap, under a group buffer that also drives the taps of the registers that launch into that port. The record "Power recovery: gated SRAM port clocks" holds every run of the change.
+The channel estimator took the first largest of the five-tap window energies as the burst timing. A single path lies in up to five windows of nearly equal energy, and the first of them put a path one or more symbols late on tap 4, which the decision column of the feedforward filter does not hold, so the burst was lost at any SNR. The estimator now moves that window one lag later when its last lag is more than 8 times its first, in the RTL, the bit-exact model and the float64 reference. A single path whose training starts anywhere from three symbols early to seven late (stream position 58 to 68) decodes. The plan (Channel estimate and timing) gives the rule, its argument and its limits, and the design review record holds the two readings of the change. The register file now returns CONFIG_PENDING 1 in a STATUS read whose address phase is a configuration write's data phase.
 
-| figure | signoff-7 (release 1.3) | signoff-14 (release 1.4) |
+| figure | signoff-14 (release 1.4) | signoff-15 (release 1.5), so far |
 |---|---|---|
-| workload power | 74.9 mW | 45.9 mW |
-| SRAM Liberty part (clock pins and leakage) | 27.6 mW | 0.9 mW |
-| clock network / sequential / combinational | 9.9 / 7.2 / 2.2 mW | 9.5 / 5.2 / 2.2 mW |
-| setup, func, ss / tt / ff | +0.027 / +3.740 / +4.450 ns | +0.106 / +3.763 / +4.512 ns |
-| hold, func, ss / tt / ff | +0.218 / +0.086 / +0.054 ns | +0.230 / +0.110 / +0.054 ns |
-| clk_dsp insertion / skew at ss | 3.794 / 0.521 ns | 3.861 / 0.368 ns |
-| worst clock net slew at ss | 0.469 ns | 0.417 ns |
-| clock pin slew at tt | 121.8 ps | 135.0 ps |
-| trunk runs below met3 | 0 | 0 |
-| static IR drop | 0.24% | 0.13% |
-| placed cell area / die area | 478,541 / 4,945,393 um2 | 484,274 / 4,945,393 um2 |
+| mutants survived, by number | 4, 19, 28, 101, 106 | 4, 19, 28, 102, 108 (the same five mutants, numbered anew; CI run of 8c3835c) |
+| special case slots in the bench | 12 | 17 (five whose timing moves) |
+| clk_dsp insertion / skew at ss | 3.861 / 0.368 ns (final database) | 3.890 / 0.322 ns (`route_drt.odb`, before the antenna stage) |
+| trunk runs below met3 over 5 um | 0 | 4 (5.7 to 10.7 um on met1) |
+| scan flops, chains 0 to 4 / 5 to 7 | 641 / 641 | 656 / 655 |
+| starting utilization of the held outline | 45.08% | 45.20% |
 
-The earlier release runs of the change were not signed off. Signoff-8 failed on the die area goal, two clock slews and four trunk runs. Signoff-10 failed the sign-off clock check on 22 register clock pins at tt, which relays drove directly over long runs. Signoff-11 and signoff-13 passed the sign-off command, but their routed trees failed the clock report on skew (0.645 and 0.636 ns at ss against 0.6 ns). Signoff-9 and signoff-12 stopped in the ECO.
-
-The skew came from the signal wires that are routed beside, over and under the trunk. By region they add 3% to 64% to a trunk net's capacitance, which neither the placement estimate nor the trunk nets routed alone can see. The tree stage now balances each group and tap on its estimated arrival plus the difference between routed and estimated arrival that a routed database of the earlier tree showed at its input (`flow/clock_corrections.txt`, made by `make clock-corrections` from signoff-12's route). The tree expected 0.240 ns of skew with those corrections, and signoff-14 routed to 0.368 ns. The corrections are looked up by the names of groups and taps. A change of the tree's structure or of the floorplan therefore needs them made again from a route.
+The clock tree balances each group and tap on its estimated arrival plus the difference between routed and estimated arrival that a route of the same placement showed at its input (`flow/clock_corrections.txt`, made by `make clock-corrections`). The signal wires routed beside, over and under the trunk add 3% to 64% to a trunk net's capacitance by region, which no placement figure sees. The new netlist placed differently, so the file was made again from the route of commit 3d95071 (run trials-16), whose tree had been balanced on the old file and routed to 4.344 ns of insertion and 0.866 ns of skew, both over the limits. The corrections are looked up by the names of groups and taps, so any change of the netlist, the placement or the tree's structure needs them made again from a route.
 
 ## What is closed and what is open
 
@@ -73,10 +66,13 @@ Closed: the specification and interface (`doc/`), the bit-exact model and float6
 
 The trunk nets are routed first and alone in the route stage, with met1 and met2 closed outside windows of 1.355 um around their pins. Rounds of the antenna repair in that pass give them their diodes, each diode with a window of its own, and no later router run routes a trunk net again (record "Trunk layers, ninth attempt (antenna rounds)"). The antenna stage and the ECO place new cells under blockages over the trunk wires, and they stop and name the net if a trunk net would have to be routed again (`make antenna-trunk-fault`).
 
-Open, each with its figure and cause in `signoff/pending` or the record "Power recovery: gated SRAM port clocks":
+Open, each with its figure and cause in `signoff/pending` or the records "Release 1.5: timing rule and STATUS read" and "Power recovery: gated SRAM port clocks":
 
-- the plan's insertion (3.5 ns) and skew (0.25 ns) targets: 3.861 ns and 0.368 ns at ss in signoff-14, within the limits; a second pass of the clock corrections, taken from signoff-14's route, was not run
-- five surviving mutants in signoff-14, as in signoff-8 and signoff-11 (4, 19, 28, 101 and 106), four of them equivalent at the ports and one that needs 128 bursts; release 1.3's record gives each one's reason (`runs/function.rst`, which also lists mutant 26, not among these survivors)
+- release 1.5 is not signed off: on signoff-15's routed database four clock trunk nets run 5.7 to 10.7 um on met1 (limit 5 um below met3), because the trunk pass opens met1 and met2 in the pin windows of every trunk net for all of them, and neighbouring tree cells' windows form a corridor; no fix is written yet
+- the plan's insertion (3.5 ns) and skew (0.25 ns) targets: 3.861 ns and 0.368 ns at ss in signoff-14, 3.890 ns and 0.322 ns on signoff-15's routed database, within the limits
+- a channel with a path beyond correlation lag 11 can be lost at any SNR through that path's image 8 lags earlier (9, 3 and 9 of 1,000 noiseless bursts of the two-path and three-path channels at the end of the range, the same under the earlier timing rule); a 16-lag correlation would remove most of it and was not taken (plan, Channel estimate and timing; design review T2)
+- five surviving mutants (4, 19, 28, 102 and 108 in the numbering of release 1.5; 101 and 106 in signoff-14), four of them equivalent at the ports and one that needs 128 bursts; release 1.3's record gives each one's reason (`runs/function.rst`, which also lists mutant 26, not among these survivors)
+- the three-path special bursts of seeds 210 and 213 were picked under the earlier timing rule for solver sums that cancel to their last 5 bits; the new rule moves their timing one offset and that property was not measured again
 - the timing models hold for the transition of the SDC view's driving cell at each pin, and the shift models bind every arc to both clock pins (see the integration notes)
 - the cause of the global router's GRT-0703 inside the ECO's setup repair (signoff-12) is not known; the setup repair now skips buffer removal, and signoff-13 and signoff-14 ran both ECO passes through
 - in signoff-14 the ECO's first pass ended at -0.327 ns on one net of 0.119 pF and was not analysed; the second pass was clean at +0.106 ns and was kept
