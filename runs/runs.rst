@@ -549,7 +549,7 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - Release 1.5: timing rule and STATUS read
    * - signoff-15
      - 3d95071 RTL; ``make signoff RECORD=1`` in a clean clone of 8c3835c (corrections from trials-16) with the locked limits beside it
-     - antenna stage reached when recorded; later stages not recorded here
+     - antenna stage (stopped there; ECO, finish and sign-off not run)
      - 1
      - –
      - –

@@ -82,12 +82,13 @@ Run signoff-15 is ``make signoff RECORD=1`` of 8c3835c in a clean clone with an 
     cts: clk_dsp: 5106 sinks, insertion 3.820 ns, skew 0.559 ns (slow corner, late derate)
     cts: clk_dsp: with the taps' corrections, insertion 3.874 ns, skew 0.242 ns
 
-Global route had no overflow, and its repair ended at setup -0.312 ns (TNS -2.218 ns) and hold +0.010 ns. The signal route ended with 0 router violations. The clock report on ``route_drt.odb`` is in the section above: 3.890 ns of insertion and 0.322 ns of skew at ss, against 3.842 ns and 0.350 ns on signoff-14's ``route_drt.odb``, and four trunk runs below met3. When this record was written the run was in its antenna stage (two rounds, 27 and 15 nets over the rule). The ECO, the finish, the views, the project's checks and the sign-off command had not run, and their results are not recorded here.
+Global route had no overflow, and its repair ended at setup -0.312 ns (TNS -2.218 ns) and hold +0.010 ns. The signal route ended with 0 router violations. The clock report on ``route_drt.odb`` is in the section above: 3.890 ns of insertion and 0.322 ns of skew at ss, against 3.842 ns and 0.350 ns on signoff-14's ``route_drt.odb``, and four trunk runs below met3. The run was stopped in its antenna stage (two rounds done, 27 and 15 nets over the rule), when the session's work was landed, because the rest of the run (ECO, finish, views, the project's checks and the sign-off command, about two more hours) would not have ended in time. None of those ran, so release 1.5 has no sign-off command result, no final database and no layout picture. The structure check with the narrowed unread-input waiver did not run on a final netlist either.
 
 Open after these runs
 =====================
 
-- four trunk runs below met3 in signoff-15 (section above); release 1.5 is not signed off
+- four trunk runs below met3 in signoff-15 (section above); release 1.5 is not signed off, and a new release run is needed after the trunk pass is mended
+- signoff-15 was stopped in its antenna stage: the sign-off command, the project's checks and the structure check with the narrowed waiver (``ahb_hwdata[31:9]``) did not run on release 1.5
 - the plan's insertion and skew targets: 3.890 ns and 0.322 ns at ss on signoff-15's routed database
 - the image of a path beyond lag 11 (plan, Channel estimate and timing; design review T2)
 - the solver property of the special bursts of seeds 210 and 213 was not measured again under the new rule

@@ -2,7 +2,7 @@
 
 Riverain-DFE is the receive equalizer of an eCall telematics modem: a two-branch space-time MMSE decision-feedback equalizer for GSM/EDGE 8PSK normal bursts. It takes two antennas at two samples per symbol, estimates the channel and the noise-plus-interference covariance of each burst, solves for 16 feedforward and 4 feedback taps, and delivers three max-log LLRs per data symbol to the channel decoder. It is one flat block on sky130hd (sky130_fd_sc_hd) with seven kit SRAMs, built for 78 MHz and AEC-Q100 Grade 3.
 
-**Signed-off design: release 1.4 (tag v1.4). Release 1.5 is not signed off.** Release 1.5 mends two faults of release 1.4's RTL: a burst whose strongest path landed on channel tap 4 was lost at any SNR, and a STATUS read right behind a configuration write showed CONFIG_PENDING 0. Its release run, signoff-15, is `make signoff RECORD=1` in a clean clone of commit 8c3835c with an empty build folder and the locked limits beside it (record "Release 1.5: timing rule and STATUS read"). On its routed database the project's clock report fails on four clock trunk nets that run 5.7 to 10.7 um on met1 between tree cells 6 to 11 um apart, against the limit of 5 um below met3. Insertion and skew there are 3.890 ns and 0.322 ns at ss, within the limits and over the plan's targets. The record holds the stages of signoff-15 that have finished. Release 1.4 was signed off, and it holds both faults. The targets table below is that of release 1.4.
+**Signed-off design: release 1.4 (tag v1.4). Release 1.5 is not signed off.** Release 1.5 mends two faults of release 1.4's RTL: a burst whose strongest path landed on channel tap 4 was lost at any SNR, and a STATUS read right behind a configuration write showed CONFIG_PENDING 0. Its release run, signoff-15, is `make signoff RECORD=1` in a clean clone of commit 8c3835c with an empty build folder and the locked limits beside it (record "Release 1.5: timing rule and STATUS read"). On its routed database the project's clock report fails on four clock trunk nets that run 5.7 to 10.7 um on met1 between tree cells 6 to 11 um apart, against the limit of 5 um below met3. Insertion and skew there are 3.890 ns and 0.322 ns at ss, within the limits and over the plan's targets. The run was stopped in its antenna stage, so the sign-off command did not run on release 1.5, and the record holds the stages that finished. Release 1.4 was signed off, and it holds both faults. The targets table below is that of release 1.4.
 
 Release 1.4 is the commit that records run signoff-14 (record "Power recovery: gated SRAM port clocks"), and the integration notes describe it. Release 1.3 (tag v1.3) records run signoff-7 (record "Seventh sign-off run"). Release 1.2 (tag v1.2) records run signoff-6, which passed the sign-off command with 26 trunk runs below met3 and was not signed off (record "Sixth sign-off run"). Release 1.1 (tag v1.1) records run signoff-5, and release 1.0 (tag v1.0) run signoff-2. No release kept an ECO patch or a metal-change script, so none lies in the tree: each was laid out again from synthesis.
 
@@ -68,7 +68,7 @@ The trunk nets are routed first and alone in the route stage, with met1 and met2
 
 Open, each with its figure and cause in `signoff/pending` or the records "Release 1.5: timing rule and STATUS read" and "Power recovery: gated SRAM port clocks":
 
-- release 1.5 is not signed off: on signoff-15's routed database four clock trunk nets run 5.7 to 10.7 um on met1 (limit 5 um below met3), because the trunk pass opens met1 and met2 in the pin windows of every trunk net for all of them, and neighbouring tree cells' windows form a corridor; no fix is written yet
+- release 1.5 is not signed off, and its release run signoff-15 was stopped in the antenna stage before the sign-off command: on signoff-15's routed database four clock trunk nets run 5.7 to 10.7 um on met1 (limit 5 um below met3), because the trunk pass opens met1 and met2 in the pin windows of every trunk net for all of them, and neighbouring tree cells' windows form a corridor; no fix is written yet
 - the plan's insertion (3.5 ns) and skew (0.25 ns) targets: 3.861 ns and 0.368 ns at ss in signoff-14, 3.890 ns and 0.322 ns on signoff-15's routed database, within the limits
 - a channel with a path beyond correlation lag 11 can be lost at any SNR through that path's image 8 lags earlier (9, 3 and 9 of 1,000 noiseless bursts of the two-path and three-path channels at the end of the range, the same under the earlier timing rule); a 16-lag correlation would remove most of it and was not taken (plan, Channel estimate and timing; design review T2)
 - five surviving mutants (4, 19, 28, 102 and 108 in the numbering of release 1.5; 101 and 106 in signoff-14), four of them equivalent at the ports and one that needs 128 bursts; release 1.3's record gives each one's reason (`runs/function.rst`, which also lists mutant 26, not among these survivors)
