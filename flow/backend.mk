@@ -28,15 +28,30 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(call stamps,flow/route.tcl)
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
 	grep -h 'worst slack\|tns' $(BUILD)/route.log | tail -3
 
+# Sessions of flow/trunk_runs.tcl on $(BUILD)/$(1)_rounds.odb with $(2)
+# threads, until one writes $(BUILD)/$(1).odb.
+define trunk_runs
+for session in 1 2 3 4 5 6 7; do \
+	  RUNS_TAG=$(1) RUNS_THREADS=$(2) RUNS_SESSION=$$session $(OPENROAD) flow/trunk_runs.tcl > $(BUILD)/$(1)_runs_$$session.log 2>&1 || { tail -20 $(BUILD)/$(1)_runs_$$session.log; exit 1; }; \
+	  grep -h '^runs:\|^time:' $(BUILD)/$(1)_runs_$$session.log; \
+	  if [ -f $(BUILD)/$(1).odb ]; then break; fi; \
+	done
+endef
+
 # The trunk nets are routed first and alone, kept below met3 to windows
-# around their pins. The other nets follow with the trunk wires held.
-$(BUILD)/route_trunks.odb: $(BUILD)/grt.odb $(call stamps,flow/route_trunks.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
-	rm -f $@ $(BUILD)/route_trunks_[0-9].odb $(BUILD)/route_trunks_[0-9].log
+# around their pins, and then each net that still runs below met3 alone
+# with the other trunk wires held. The other nets follow with every
+# trunk wire held.
+$(BUILD)/route_trunks.odb: $(BUILD)/grt.odb $(call stamps,flow/route_trunks.tcl flow/trunk_runs.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
+	rm -f $@ $(BUILD)/route_trunks_rounds.odb $(BUILD)/route_trunks_[0-9].odb $(BUILD)/route_trunks_[0-9].log \
+	  $(BUILD)/route_trunks_runs_[0-9].odb $(BUILD)/route_trunks_runs_[0-9].log
 	for round in 1 2 3 4 5 6 7 8; do \
 	  TRUNK_ROUND=$$round $(OPENROAD) flow/route_trunks.tcl > $(BUILD)/route_trunks_$$round.log 2>&1 || { tail -20 $(BUILD)/route_trunks_$$round.log; exit 1; }; \
 	  grep -h '^trunks:\|^trunk guides:' $(BUILD)/route_trunks_$$round.log; \
-	  if [ -f $@ ]; then break; fi; \
+	  if [ -f $(BUILD)/route_trunks_rounds.odb ]; then break; fi; \
 	done
+	test -f $(BUILD)/route_trunks_rounds.odb
+	$(call trunk_runs,route_trunks,8)
 	test -f $@
 
 $(BUILD)/route_drt.odb: $(BUILD)/route_trunks.odb $(call stamps,flow/route_signals.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
@@ -183,13 +198,16 @@ clock-corrections: $(BUILD)/route.odb $(call stamps,flow/clock_corrections.tcl)
 # fails on such a database anyway (the leaf nets are not routed), so only
 # its count is read here.
 .PHONY: trunk-trial
-$(BUILD)/trunk_trial.odb: $(BUILD)/cts.odb $(call stamps,flow/trunk_trial.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
-	rm -f $@ $(BUILD)/trunk_trial_[0-9].odb $(BUILD)/trunk_trial_[0-9].log
+$(BUILD)/trunk_trial.odb: $(BUILD)/cts.odb $(call stamps,flow/trunk_trial.tcl flow/trunk_runs.tcl flow/trunk_guides.tcl flow/held_wires.tcl flow/diodes.tcl)
+	rm -f $@ $(BUILD)/trunk_trial_rounds.odb $(BUILD)/trunk_trial_[0-9].odb $(BUILD)/trunk_trial_[0-9].log \
+	  $(BUILD)/trunk_trial_runs_[0-9].odb $(BUILD)/trunk_trial_runs_[0-9].log
 	for round in 1 2 3 4 5 6 7 8; do \
 	  TRIAL_ROUND=$$round $(OPENROAD) flow/trunk_trial.tcl > $(BUILD)/trunk_trial_$$round.log 2>&1 || { tail -20 $(BUILD)/trunk_trial_$$round.log; exit 1; }; \
 	  grep -h '^trial:\|^trunk guides:\|^guides \|^time:' $(BUILD)/trunk_trial_$$round.log; \
-	  if [ -f $@ ]; then break; fi; \
+	  if [ -f $(BUILD)/trunk_trial_rounds.odb ]; then break; fi; \
 	done
+	test -f $(BUILD)/trunk_trial_rounds.odb
+	$(call trunk_runs,trunk_trial,4)
 	test -f $@
 
 trunk-trial: $(BUILD)/trunk_trial.odb $(call stamps,flow/clock_report.tcl)

@@ -74,5 +74,5 @@ if {[llength $taken]} {
     write_db $build/route_trunks_$round.odb
 } else {
     puts "trunks: [trunk_diode_count $trunks] diodes on trunk nets after round $round, none more taken by the repair"
-    write_db $build/route_trunks.odb
+    write_db $build/route_trunks_rounds.odb
 }

@@ -444,3 +444,63 @@ proc round_cut {trunks round file tag} {
     }
     return $first
 }
+
+# LOW RUNS
+# Where the pin windows of neighbouring tree cells overlap, the keep-out
+# leaves a met1 corridor open to every trunk net, and a net whose two pins
+# lie a few windows apart takes it rather than climbing to met3. Returns a
+# dict of net -> {length layer} of its longest straight run below met3
+# over the limit, the measure of the clock report.
+proc low_runs {nets limit} {
+    set runs {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} continue
+            lassign $shape layer x0 y0 x1 y1
+            if {[$layer getName] in $grade3::trunk_layers} continue
+            set length [microns [expr {max($x1 - $x0, $y1 - $y0)}]]
+            if {$length > $limit && (![dict exists $runs $net] || $length > [lindex [dict get $runs $net] 0])} {
+                dict set runs $net [list $length [$layer getName]]
+            }
+        }
+    }
+    return $runs
+}
+
+# Splits nets into sessions in which no two nets have pin windows within
+# the distance of each other, so that each net's keep-out opens its own
+# windows only.
+proc window_sessions {nets cut distance} {
+    set sessions {}
+    set reach [expr {$cut + $distance}]
+    foreach net $nets {
+        set boxes [net_pin_boxes $net]
+        set placed 0
+        for {set index 0} {$index < [llength $sessions]} {incr index} {
+            set clash 0
+            foreach other [lindex $sessions $index] {
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    foreach other_box [net_pin_boxes $other] {
+                        lassign $other_box ox0 oy0 ox1 oy1
+                        if {$x0 - $reach < $ox1 + $cut && $x1 + $reach > $ox0 - $cut
+                            && $y0 - $reach < $oy1 + $cut && $y1 + $reach > $oy0 - $cut} {
+                            set clash 1
+                        }
+                    }
+                }
+            }
+            if {!$clash} {
+                lset sessions $index [concat [lindex $sessions $index] [list $net]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend sessions [list $net]
+        }
+    }
+    return $sessions
+}

@@ -76,5 +76,5 @@ if {[llength $taken] && $round < $rounds} {
 } else {
     puts "trial: [llength $taken] trunk nets that the repair would still take after round $round: $taken"
     puts "trial: [trunk_diode_count $trunks] diodes on trunk nets"
-    write_db $build/trunk_trial.odb
+    write_db $build/trunk_trial_rounds.odb
 }
