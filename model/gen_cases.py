@@ -42,11 +42,12 @@ def timeslot(rng):
 # The first has offsets 6 and 7 within 0.02 % in energy and is moved from 6 to 7. The second has its
 # path on the last tap, which no uncancelled column holds, so its bits are lost. Antenna B silent, or
 # only its odd samples, gives channel taps that are exactly zero. The noiseless full-scale flat burst
-# has a rank-one matrix and ties in the timing search. The three-path bursts of seeds 210 and 213
-# were picked, under the first-largest timing rule, for solver sums that cancel to their last 5 bits.
-# The current rule takes them one offset later, and that property was not measured again. The noiseless flat burst one sample late at the
-# last timing offset has 1 - rho at 0.97 x 2^-10, below the floor, and its LLR scale saturates at
-# 32767.
+# has a rank-one matrix and ties in the timing search, and one of its substitution sums keeps only
+# the last 5 of the adder's 19 bits. The three-path bursts of seeds 210 and 213 were picked, under
+# the first-largest timing rule, for one such sum each. The current rule takes them one offset later,
+# where seed 210 still has one (a factor update) and the worst sum of seed 213 keeps 9 bits. The
+# noiseless flat burst one sample late at the last timing offset has 1 - rho at 0.97 x 2^-10, below
+# the floor, and its LLR scale saturates at 32767.
 #
 # The timing search moves each of the last five slots one offset later. At the first largest energy
 # the flat bursts and the ones with an echo before have the main path on the last tap, and the ones
