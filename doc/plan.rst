@@ -379,7 +379,9 @@ total                               3.1-3.2
 
 The limit is 4.0 ns and our target 3.5 ns. The tree as built has one clkbuf_16 at the port, four first-level clkinv_16 placed 20% along their runs, a second inverter level 65% of the way to the groups, clkbuf_16 group buffers and the unit clock gates, and clkbuf_16 taps of at most 40 registers within 200 um. Each SRAM clock pin is driven by its port gate, which stands beside the pin in place of a tap. A group buffer of its own drives the gate together with the taps of the registers that launch into that port, so that launch and capture share the tree down to the last stage, and the balancing walks through the gate to the macro pin. A unit gate with more than four group buffers drives them through one clkbuf_16 beside it, the gated root, since the gate's own output is weak (the feedback gate's eleven group buffers gave 0.514 ns of routed slew without it). Where a port gate and its launch registers span more than 800 um, the registers more than 450 um further from the gate than the nearest one get taps of their own, and relays drive those taps: clkbuf_16 buffers beside the port's group buffer, on the same input net. The group net then does not carry both the run around the macro and the run to distant registers, and every register still hangs on a tap of at most 24 within 150 um, which keeps its clock pin slew under 150 ps at tt. Groups are balanced first, towards the latest group, and taps then get clkbuf_2 stages towards the latest tap, each landing within one stage (about 0.18 ns) below it. The trunk nets, from the root to the last buffer level, carry a double-width and double-spacing rule on met3 and met4.
 
-On placement wires this gives 3.689 ns of insertion at ss with the aging derate and 0.285 ns of skew (0.159 ns at ff), within the limits but above our targets. The latest sinks sit behind the solver and feedback clock gates, one stage deeper than a free group, which is 0.2 ns more than the budget above (see the clock tree record in ``runs/``). Routed and extracted (run signoff-1), the tree gives 3.754 ns of insertion and 0.443 ns of skew at ss and 0.192 ns at ff. With the SRAM port gates of release 1.4 the tree has 16 second-level inverters (10 before), so the first level is sized by its own fanout (two second-level inverters each, two first-level ones to a root) and not by the root count. The tree stage then read 3.637 ns of insertion and 0.306 ns of skew at ss, with the 14 macro pins among 4,989 sinks, and the route of the checkout 3.864 ns and 0.536 ns. With the gated roots, the relays and the balancing towards the latest tap (commit 086aba4) the tree stage reads 3.588 ns and 0.245 ns, and the route of the checkout 3.847 ns and 0.469 ns at ss with every clock slew under 0.5 ns. With relays that drive taps (commit eecf63e) the tree stage reads 3.502 ns and 0.231 ns (record "Power recovery: gated SRAM port clocks" in ``runs/``). That tree routed to 0.640 ns of skew, because the signal wires beside, over and under the trunk add 3% to 64% to a trunk net's capacitance, depending on the region, and no placement or global-route figure sees them. The balancing therefore adds to each group's and tap's estimated arrival the difference between routed and estimated arrival that a routed database of the previous tree showed at its input (``flow/clock_corrections.txt``, made by ``make clock-corrections``). With these corrections the tree stage expects 3.805 ns and 0.240 ns, and the route of signoff-14 gives 3.842 ns and 0.350 ns at ss. The netlist of release 1.5 placed differently, and its corrections come from a route of that placement (run trials-16). With them the tree stage expects 3.874 ns and 0.242 ns, and the route of signoff-15 gives 3.890 ns and 0.322 ns at ss. The corrections must be made again from a route whenever the netlist, the placement, the tree's structure or the floorplan changes, since they are looked up by the names of groups and taps. Trunk nets that drive a clock gate or an SRAM directly are routed partly on met1 and met2, since the router gives the clock layers only to clock nets without a register pin, and the record Routing, ECO and the first sign-off in runs says how we will change that.
+On placement wires this gives 3.689 ns of insertion at ss with the aging derate and 0.285 ns of skew (0.159 ns at ff), within the limits but above our targets. The latest sinks sit behind the solver and feedback clock gates, one stage deeper than a free group, which is 0.2 ns more than the budget above (see the clock tree record in ``runs/``). Routed and extracted (run signoff-1), the tree gives 3.754 ns of insertion and 0.443 ns of skew at ss and 0.192 ns at ff. With the SRAM port gates of release 1.4 the tree has 16 second-level inverters (10 before), so the first level is sized by its own fanout (two second-level inverters each, two first-level ones to a root) and not by the root count. The tree stage then read 3.637 ns of insertion and 0.306 ns of skew at ss, with the 14 macro pins among 4,989 sinks, and the route of the checkout 3.864 ns and 0.536 ns. With the gated roots, the relays and the balancing towards the latest tap (commit 086aba4) the tree stage reads 3.588 ns and 0.245 ns, and the route of the checkout 3.847 ns and 0.469 ns at ss with every clock slew under 0.5 ns. With relays that drive taps (commit eecf63e) the tree stage reads 3.502 ns and 0.231 ns (record "Power recovery: gated SRAM port clocks" in ``runs/``). That tree routed to 0.640 ns of skew, because the signal wires beside, over and under the trunk add 3% to 64% to a trunk net's capacitance, depending on the region, and no placement or global-route figure sees them. The balancing therefore adds to each group's and tap's estimated arrival the difference between routed and estimated arrival that a routed database of the previous tree showed at its input (``flow/clock_corrections.txt``, made by ``make clock-corrections``). With these corrections the tree stage expects 3.805 ns and 0.240 ns, and the route of signoff-14 gives 3.842 ns and 0.350 ns at ss. The netlist of release 1.5 placed differently, and its corrections come from a route of that placement (run trials-16). With them the tree stage expects 3.874 ns and 0.242 ns, and the final database of signoff-16 gives 3.891 ns and 0.320 ns at ss. The corrections must be made again from a route whenever the netlist, the placement, the tree's structure or the floorplan changes, since they are looked up by the names of groups and taps.
+
+The trunk nets are routed before any other net and alone, on met3 and met4, with met1 and met2 obstructed outside a window around each of their pins, and rounds of the antenna repair give them their diodes in that pass. Where the windows of neighbouring tree cells overlap they leave a met1 path open to every trunk net, so a trunk net that still runs more than 5 um below met3 is routed once more in a session of its own, with the other trunk wires held and only its own windows open. The other nets are then routed with every trunk wire held.
 
 Power grid
 ----------

@@ -559,3 +559,15 @@ Every run that decided something, newest last. Timing is at ss 1.60 V 100 C with
      - 0
      - 0 router violations; clock report on ``route_drt.odb`` fails on 4 trunk runs below met3 (5.7 to 10.7 um); 3.890 ns insertion and 0.322 ns skew at ss
      - Release 1.5: timing rule and STATUS read
+   * - signoff-16
+     - 3d95071 RTL; ``make signoff RECORD=1`` in a clean clone of 954c7b9 (trunk nets with runs below met3 routed again alone), run once through; lock check run on its own afterwards with the locked limits beside the clone
+     - sign-off (SIGNOFF PASS; every project check passes; release 1.5)
+     - 1
+     - 58,951
+     - 490,079
+     - +0.107 (sign-off)
+     - 0
+     - +0.044 (ff)
+     - 0
+     - 0 router violations, DRC and LVS clean; clock report passes: 0 trunk runs below met3, 3.891 ns insertion and 0.320 ns skew at ss
+     - Release 1.5: timing rule and STATUS read

@@ -36,6 +36,8 @@ Tests that failed before the mend:
 
 After the mend the model tests pass (35), the planted model faults are caught (30 of 30, with the two new ones), the chest unit bench passes with 14 of 64 bursts moved, and every top-level bench run passes with the regenerated cases. With 21 special slots the locked bench's special run stopped at its drain limit of 400,000 cycles with the last burst due, so the set keeps five of the nine bursts first written.
 
+The three-path special bursts of seeds 210 and 213 had been picked, under the first-largest rule, for a solver sum that cancels to its last 5 bits, which is the only case that shows a stuck bit 4 in the float adder's lead search (mutant 11 of the sign-off list). No script of that choice was kept. A probe (not kept in the tree) counted, for every effective subtraction of the bit-exact solver, the bits of the result in the adder's 19-bit frame, leaving out the imaginary parts of the diagonal, which the solver computes and drops. Under the old rule (offset 1) each burst had exactly one sum of 5 bits. Under the new rule (offset 2) seed 210 still has one, a factor update, and the worst sum of seed 213 keeps 9 bits. The noiseless full-scale flat burst has one such sum under both rules, so two slots of the special set still show that mutant by the model. The sign-off mutants check of the release run is the RTL figure.
+
 Fault 2: STATUS right behind a write
 ====================================
 
@@ -72,7 +74,20 @@ The tree of 8c3835c, balanced on the new corrections, expected 3.874 ns of inser
 
 Each run joins two cells of one net that stand 6 to 11 um apart in one row or in adjacent rows: ``clk_dsp_group_508``'s output and the delay stage ``clk_dsp_delay_1287`` ten um west of it, with the stages ``clk_dsp_delay_582`` and ``clk_dsp_delay_583`` of another chain between them; the gated root ``clk_dsp_gated_root_302`` and ``clk_dsp_gated_group_299`` in its block of 14 group buffers; the solver-side read gate of TAPS (``u_taps/u_gate_read``) and its group buffer one row up; and two stages of one ``hclk`` chain. The trunk pass obstructs met1 and met2 outside the pin windows of every trunk net, not of the net being routed, so where the windows of neighbouring tree cells overlap they form a corridor on met1, and the router takes it rather than climbing to met3. The trunk trial (``make trunk-trial``), which would have shown these runs on the tree stage's database, was not run for this tree before the release run.
 
-A fix needs the windows of each net to open for that net only, for example a last round that routes the nets over the limit alone with every other trunk wire held and met1 and met2 obstructed outside their own windows. It was not written, and no further release run fitted in this session.
+Trunk runs routed again alone (954c7b9)
+=======================================
+
+The windows of each net must open for that net only. After the trunk rounds, ``flow/trunk_runs.tcl`` now takes every trunk net with a run below met3 over 5 um and routes it again in a session of its own, with every other trunk wire held as fixed metal (the signal stage's way of holding wires), the signal nets left out as in the rounds, and met1 and met2 obstructed outside that net's own windows. Nets whose windows lie within 10 um of each other go to separate sessions, and a net that the antenna repair then takes is routed in the next one.
+
+A first version kept the signal stage's keep-out boxes around the held trunk wires and the rounds' windows (cut 1.355 um). On signoff-15's ``route_trunks.odb`` it ended after 64 iterations and 14 minutes with four violations: two met2 shorts of ``clk_dsp_gated_root_302`` with the window edge, and two met3 spacings of ``clk_dsp_group_508`` to keep-out boxes. The held wires take met3 tracks near the pins that the cut had counted on, and a net that carries the trunk rule keeps the rule's spacing to fixed metal without the boxes, which then count the extra spacing twice. The windows were therefore widened by 0.6 um (to 1.955 um, still short of a 5 um run inside one window) and the boxes left out. On the same database the four nets then routed with 0 violations in 43 s, the repair gave them no diode, and a second session found nothing more to route::
+
+    runs: session 1 routes 4 of 4 nets: u_taps/read_clk clk_dsp_gated_root_302 clk_dsp_group_508 hclk_delay_880
+    runs: 892 trunk nets held, 62973 nets left out, 630 obstructions on met1 and met2
+    time: session 1 routed at 43 s
+    runs: the repair took 0 trunk nets with 0 diodes:
+    runs: session 2, 0 trunk nets run over 5.0 um below met3 and none is left to route
+
+The clock report at ss on the result counts no trunk run below met3, and the trunk spacing check passes on it. The trunk trial runs the same sessions after its rounds.
 
 Release run signoff-15 (not signed off)
 =======================================
@@ -84,12 +99,71 @@ Run signoff-15 is ``make signoff RECORD=1`` of 8c3835c in a clean clone with an 
 
 Global route had no overflow, and its repair ended at setup -0.312 ns (TNS -2.218 ns) and hold +0.010 ns. The signal route ended with 0 router violations. The clock report on ``route_drt.odb`` is in the section above: 3.890 ns of insertion and 0.322 ns of skew at ss, against 3.842 ns and 0.350 ns on signoff-14's ``route_drt.odb``, and four trunk runs below met3. The run was stopped in its antenna stage (two rounds done, 27 and 15 nets over the rule), when the session's work was landed, because the rest of the run (ECO, finish, views, the project's checks and the sign-off command, about two more hours) would not have ended in time. None of those ran, so release 1.5 has no sign-off command result, no final database and no layout picture. The structure check with the narrowed unread-input waiver did not run on a final netlist either.
 
+Release run signoff-16
+======================
+
+Run signoff-16 is ``make signoff RECORD=1`` of 954c7b9 in a clean clone with an empty build folder and the locked limits beside it, started at 22:12 and run once through without a stop. Routing and the ECO ran on 8 threads. Up to the trunk rounds it repeated signoff-15 line for line (same tree figures, the same five rounds and 298 trunk diodes).
+
+=============================  =====  =========================================================================
+stage                          ended  result
+=============================  =====  =========================================================================
+synthesis to clock tree        22:25  tree expects 3.874 ns insertion and 0.242 ns skew (ss, aged)
+global route                   22:58  no overflow; repair to setup -0.312 ns, hold +0.010 ns
+trunk rounds                   23:18  25, 6, 1, 1 and 0 nets to the repair; 298 diodes on trunk nets
+single-net sessions            23:19  4 nets routed again, 0 violations, no diode; none left
+signal pass                    00:03  0 router violations after 2,601 s
+antenna stage                  01:11  249 nets over the rule, 1,444 diodes, two rounds (29 and 13 nets)
+ECO, two passes                03:25  first pass -0.033 ns, second +0.108 ns, kept
+finish                         03:26
+views, reports, own checks     04:00  every own check passes, the clock report included
+sign-off                       04:49  SIGNOFF PASS, 28 checks passed
+=============================  =====  =========================================================================
+
+The clock report on ``route_drt.odb`` passes at ss with no trunk run below met3 (3.898 ns of insertion and 0.330 ns of skew, worst clock net slew 0.488 ns at ``clk_dsp_tap_98/A``). The ECO's first pass ended at -0.033 ns on one endpoint, and the second was clean::
+
+    eco choice: eco_patched  not clean, func setup at slow -0.033 ns (func slow setup -0.033 hold 0.309, func 7 electrical violators, shift 7 electrical violators)
+    eco choice: eco2_patched clean, func setup at slow 0.108 ns
+    eco choice: eco2_patched kept
+
+The sign-off command gave SIGNOFF PASS with 28 checks passed. Lock, frozen, rebuilt, levels, faults and record were not applicable. Lock was not applicable because no locked limits stood beside the clone, so ``signoff run --only lock`` was run on the same clone afterwards with them beside it, and it passed 3 of 3 items. The structure check passed with the narrowed waiver (``ahb_hsize``, ``ahb_hwdata[31:9]`` bit by bit and ``ahb_htrans[0]``)::
+
+    PASS  structure    7 of 7 items passed, 72 s
+            note: unread inputs that are listed: 27
+
+Every project check passed on the final database, the clock report at ss and ff and the trunk spacing check included::
+
+    clk_dsp slow: 5106 sinks, insertion 3.891 ns at u_feedback/carry_row[6]$_DFF_P_/CLK, earliest 3.571 ns at u_buf_a0/address1[2]$_DFF_P_/CLK, skew 0.320 ns
+    clock report: pass at the slow corner
+    clk_dsp fast: 5106 sinks, insertion 1.475 ns at u_cov/address0[8]$_DFF_P_/CLK, earliest 1.326 ns at u_buf_b0/port1_data[23]$_DFF_P_/CLK, skew 0.149 ns
+    clock report: pass at the fast corner
+    trunk spacing: pass
+
+The mutants check caught 27 of 30 (4 equivalent), with mutants 4, 19, 28, 102 and 108 surviving as in signoff-14. Mutant 11 (bit 4 of the float adder's lead search) was caught by ``test=special``. ``signoff run --release`` was not run, because the DRC deck alone takes 52 minutes and the session had no room for a second full pass. The layout picture is ``runs/riverain_dfe_signoff-16.png``, ``runs/signoff.csv`` holds this run's figures, and ``runs/timing_signoff-16.txt`` is the excerpt of its derated timing reports (``flow/timing_excerpt.py``).
+
+=============================================  ==========================  ==========================
+figure                                         signoff-14 (release 1.4)    signoff-16 (release 1.5)
+=============================================  ==========================  ==========================
+setup, func, ss / tt / ff                      +0.106 / +3.763 / +4.512    +0.107 / +3.632 / +4.545 ns
+hold, func, ss / tt / ff                       +0.230 / +0.110 / +0.054    +0.312 / +0.113 / +0.044 ns
+hold, shift, ss / tt / ff                      +0.292 / +0.110 / +0.054    +0.316 / +0.140 / +0.054 ns
+clk_dsp insertion / skew at ss (clock report)  3.861 / 0.368 ns            3.891 / 0.320 ns
+clk_dsp insertion / skew at ff                 1.464 / 0.158 ns            1.475 / 0.149 ns
+worst clock net slew at ss                     0.417 ns                    0.474 ns
+clock pin slew at tt (sign-off)                135.0 ps                    129.8 ps
+port skew at ss, clk_dsp (sign-off)            0.147 ns                    0.120 ns
+trunk runs below met3                          0                           0
+workload power / static IR drop                45.9 mW / 0.13%             46.0 mW / 0.13% (2.34 mV)
+synthesized cells / placed cells               57,902 / 70,941             58,951 / 71,416
+placed cell area / die area                    484,274 / 4,945,393 um2     490,079 / 4,945,393 um2
+=============================================  ==========================  ==========================
+
+
 Open after these runs
 =====================
 
-- four trunk runs below met3 in signoff-15 (section above); release 1.5 is not signed off, and a new release run is needed after the trunk pass is mended
-- signoff-15 was stopped in its antenna stage: the sign-off command, the project's checks and the structure check with the narrowed waiver (``ahb_hwdata[31:9]``) did not run on release 1.5
-- the plan's insertion and skew targets: 3.890 ns and 0.322 ns at ss on signoff-15's routed database
+- the plan's insertion and skew targets (3.5 ns and 0.25 ns): signoff-16 reads 3.891 ns and 0.320 ns at ss; a second pass of the corrections, from signoff-16's route, was not run
 - the image of a path beyond lag 11 (plan, Channel estimate and timing; design review T2)
-- the solver property of the special bursts of seeds 210 and 213 was not measured again under the new rule
-- the five surviving mutants (now numbered 4, 19, 28, 102 and 108) and the timing-model limits, as before
+- seed 213's special burst lost its 5-bit solver sum under the new rule (section Fault 1)
+- ``signoff run --release`` was not run on signoff-16
+- the ECO's first pass of signoff-16 ended at -0.033 ns on one endpoint and was not analysed; the second pass was clean and was kept
+- the five surviving mutants (4, 19, 28, 102 and 108), GRT-0703 and the timing-model limits, as before
